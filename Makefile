@@ -8,8 +8,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 LANE := $(BUILD)/hcu_lane
 TOP := $(BUILD)/dinant_hcu
 
-# The top reads the lane's views from this lane checkpoint.
-LANE_VIEWS_FROM ?= 3_place
+# The top reads the lane's views from this lane checkpoint: the routed and
+# extracted lane, or for a quick top netlist (as in CI) the placed one.
+LANE_VIEWS_FROM ?= 6_final
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_LANE := $(LANE)
@@ -64,8 +65,10 @@ $(BUILD)/%/stamps/2_floorplan: FORCE
 $(BUILD)/%/stamps/3_place: FORCE
 	@flow/scripts/stamp.sh $@ flow/place.tcl flow/scripts/scan_chains.tcl
 
-$(BUILD)/%/stamps/views: FORCE
-	@flow/scripts/stamp.sh $@ flow/views.tcl
+# The views' stamp holds the checkpoint's content too, so that views from
+# another checkpoint are written again.
+$(LANE)/stamps/views: $(LANE)/$(LANE_VIEWS_FROM).odb FORCE
+	@flow/scripts/stamp.sh $@ flow/views.tcl $<
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/1_synth
 	$(call stage,$*,yosys -c flow/synth.tcl,1_synth)

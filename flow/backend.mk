@@ -1,55 +1,80 @@
-# hcu_lane back end: clock tree, routing, final database, GDS and views
+# Back end of both levels: clock tree, routing, repair on extracted
+# parasitics, final database, GDS and the layout pictures
 
-.PHONY: lane-cts lane-route lane-final lane-gds lane-final-views lane-picture
+.PHONY: lane-cts lane-route lane-repair lane-final lane-gds lane-picture
+.PHONY: top-cts top-route top-repair top-final top-gds top-picture backend
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
+lane-repair: $(LANE)/5_repair.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
-lane-final-views: $(foreach view,lef slow fast typ,$(LANE)/final_views/$(view).done)
 lane-picture: $(BUILD)/backend/hcu_lane.png
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-repair: $(TOP)/5_repair.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top-picture: $(BUILD)/backend/dinant_hcu.png
+backend: lane-gds lane-views top-gds lane-picture top-picture
 
-$(LANE)/stamps/4_cts: FORCE
-	@flow/scripts/stamp.sh $@ flow/cts.tcl flow/scripts/port_registers.tcl flow/scripts/clock_report.tcl \
-	  flow/scripts/rebuffer_chains.tcl
+# Each level's clock tree stage, and what it reads besides its checkpoint:
+# the top balances to the latency that the routed lane publishes.
+cts_script_hcu_lane := flow/cts.tcl
+cts_script_dinant_hcu := flow/top_cts.tcl
+cts_inputs_dinant_hcu := $(LANE)/reports/6_final_figures.txt
+$(LANE)/reports/6_final_figures.txt: $(LANE)/6_final.odb ;
 
-$(LANE)/stamps/5_route: FORCE
-	@flow/scripts/stamp.sh $@ flow/route.tcl flow/scripts/rebuffer_chains.tcl
+# Layouts streamed with each level's GDS: the kit's cells, and at the top the
+# banks and the routed lane.
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+gds_lefs_hcu_lane := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+gds_cells_hcu_lane := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+gds_lefs_dinant_hcu := $(gds_lefs_hcu_lane) $(SRAM_LEF) $(LANE)/views/hcu_lane.lef
+gds_cells_dinant_hcu := $(gds_cells_hcu_lane) $(PLATFORM_DIR)/gds/$(SRAM).gds $(LANE)/6_final.gds
 
-$(LANE)/stamps/6_final: FORCE
-	@flow/scripts/stamp.sh $@ flow/finish.tcl flow/scripts/port_registers.tcl flow/scripts/clock_report.tcl
+$(BUILD)/%/stamps/4_cts: $$(cts_inputs_$$*) FORCE
+	@flow/scripts/stamp.sh $@ $(cts_script_$*) $(cts_inputs_$*) flow/scripts/port_registers.tcl \
+	  flow/scripts/clock_report.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/clock_trunk.tcl
 
-$(LANE)/stamps/6_gds: FORCE
+$(BUILD)/%/stamps/5_route: FORCE
+	@flow/scripts/stamp.sh $@ flow/route.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/block_antennas.tcl
+
+$(BUILD)/%/stamps/5_repair: FORCE
+	@flow/scripts/stamp.sh $@ flow/repair.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/extract.tcl
+
+$(BUILD)/%/stamps/6_final: FORCE
+	@flow/scripts/stamp.sh $@ flow/finish.tcl flow/scripts/port_registers.tcl flow/scripts/clock_report.tcl \
+	  flow/scripts/extract.tcl
+
+$(BUILD)/%/stamps/6_gds: FORCE
 	@flow/scripts/stamp.sh $@ flow/scripts/stream_gds.py
 
-$(LANE)/stamps/final_views: FORCE
-	@flow/scripts/stamp.sh $@ flow/final_views.tcl
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/4_cts
+	$(call stage,$*,$(OPENROAD) $(cts_script_$*),4_cts)
+	cat $(BUILD)/$*/reports/4_cts_slack.txt $(BUILD)/$*/reports/4_cts_clock.txt
 
-$(LANE)/4_cts.odb: $(LANE)/3_place.odb $(LANE)/stamps/4_cts
-	$(call stage,hcu_lane,$(OPENROAD) flow/cts.tcl,4_cts)
-	cat $(LANE)/reports/4_cts_slack.txt $(LANE)/reports/4_cts_clock.txt
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/5_route
+	$(call stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
-$(LANE)/5_route.odb: $(LANE)/4_cts.odb $(LANE)/stamps/5_route
-	$(call stage,hcu_lane,$(OPENROAD) flow/route.tcl,5_route)
+$(BUILD)/%/5_repair.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/5_repair
+	$(call stage,$*,$(OPENROAD) flow/repair.tcl,5_repair)
+	cat $(BUILD)/$*/reports/5_repair_slack.txt
 
 # The DEF, netlist and parasitics come with the database.
-$(LANE)/6_final.odb: $(LANE)/5_route.odb $(LANE)/stamps/6_final
-	$(call stage,hcu_lane,$(OPENROAD) flow/finish.tcl,6_final)
-	cat $(LANE)/reports/6_final_slack.txt $(LANE)/reports/6_final_figures.txt
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_repair.odb $(BUILD)/%/stamps/6_final
+	$(call stage,$*,$(OPENROAD) flow/finish.tcl,6_final)
+	cat $(BUILD)/$*/reports/6_final_slack.txt $(BUILD)/$*/reports/6_final_figures.txt
 
-$(LANE)/6_final.gds: $(LANE)/6_final.odb $(LANE)/stamps/6_gds
-	$(call stage,hcu_lane,$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(LANE)/6_final.def --top hcu_lane \
+$(TOP)/6_final.gds: $(LANE)/6_final.gds $(LANE)/views/hcu_lane.lef
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(BUILD)/%/stamps/6_gds
+	$(call stage,$*,$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(BUILD)/$*/6_final.def --top $* \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $@,6_gds)
+	  --lef $(gds_lefs_$*) --gds $(gds_cells_$*) --out $@,6_gds)
 
-# Final views, one session for each
-$(LANE)/final_views/%.done: $(LANE)/6_final.odb $(LANE)/stamps/final_views
-	$(call stage,hcu_lane,FLOW_VIEW=$* $(OPENROAD) flow/final_views.tcl,final_views_$*)
-	touch $@
-
-$(BUILD)/backend/hcu_lane.png: $(LANE)/6_final.gds flow/scripts/layout_picture.py
+$(BUILD)/backend/%.png: $(BUILD)/%/6_final.gds flow/scripts/layout_picture.py
 	mkdir -p $(BUILD)/backend
 	$(PYTHON_EXE) flow/scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/sg13g2.lyp --out $@

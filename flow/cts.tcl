@@ -76,6 +76,9 @@ puts [clock_report slow $port_registers]
 repair_design
 repair_timing -setup -setup_margin 0.05
 if {[remove_rebuffer_chains]} {
+  # The removed chains can leave their driver with the whole fanout, so the
+  # slew and capacitance repair runs again before the second setup round.
+  repair_design
   repair_timing -setup -setup_margin 0.05 -skip_buffering
 }
 detailed_placement

@@ -1,9 +1,10 @@
-# Final database: supplies, netlist, DEF, extracted parasitics and the lane's figures
+# Final database: supplies, netlist, DEF, extracted parasitics and the level's figures
 set ::clock_tree_built 1
-set stage_input 5_route.odb
+set stage_input 5_repair.odb
 source flow/scripts/load.tcl
 source flow/scripts/port_registers.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/extract.tcl
 
 # Database, DEF and netlist
 # Both are written ahead of extraction, which drops the router's patches.
@@ -13,14 +14,8 @@ write_def $out/6_final.def
 write_verilog -remove_cells {sg13g2_fill_*} $out/6_final.v
 
 # Parasitics
-# The kit's flow gives one set of extraction rules, so both corners take the
-# same parasitics here. Sign-off extracts each corner with its own RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/6_final.spef
-}
+# Sign-off extracts each corner with its own RC.
+extract_and_read $out/6_final.spef
 
 # Timing
 set slack_file $out/reports/6_final_slack.txt
@@ -52,7 +47,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report [open $out/reports/6_final_figures.txt w]
 puts $report [clock_report slow [port_registers]]
 puts $report [clock_report fast [port_registers]]
-puts $report [format "clk_core  slow  published latency %.3f ns" [mean_clock_arrival clk_core slow]]
+if {$level eq "hcu_lane"} {
+  puts $report [format "clk_core  slow  published latency %.3f ns" [mean_clock_arrival clk_core slow]]
+}
 puts $report [hold_buffer_share]
 puts $report [format "cells %.0f um2 in a core of %.0f um2, utilization %.1f%%" $cells $core_area [expr {100.0 * $cells / $core_area}]]
 close $report

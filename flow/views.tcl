@@ -1,6 +1,8 @@
 # Lane views for the top: the abstract, or the timing model at one corner
 # A timing model is written in a session that has only its own corner, since
-# with several corners every model takes the slow clock-to-output.
+# with several corners every model takes the slow clock-to-output. From the
+# final database, the model carries the built tree's latency and the
+# extracted parasitics; from an earlier one, placement estimates.
 set stage_input $::env(FLOW_INPUT)
 set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
@@ -12,7 +14,11 @@ file mkdir $out/views
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 } else {
-  estimate_parasitics -placement
+  if {$stage_input eq "6_final.odb"} {
+    read_spef $out/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   set model $out/views/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 

@@ -62,6 +62,7 @@ set west_pin_step 4.2
 set min_route_layer Metal2
 set max_route_layer Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_adjustments {}
 
 # Power grid
 set rail_width 0.44

@@ -7,12 +7,14 @@ set synth_period_ns 10.0
 
 # Outline
 # The die is a 3:2 rectangle, with a core on the cell grid (0.48 um sites in
-# rows of 3.78 um), sized from the synthesized area for 62% utilization after
-# placement. Scan replacement adds 14.5 um2 a flop, and tie cells, port
-# buffers and repair added 12% on top of that at the first placement.
+# rows of 3.78 um), sized from the synthesized area for 62% utilization on
+# the routed lane. Scan replacement adds 14.5 um2 a flop. Tie cells, port
+# buffers, the clock tree, hold buffers and repair then add the growth
+# factor: 1.12 gave 69.6% on the routed lane of run lane_backend, so the
+# factor is 1.12 times 69.6 / 62.
 set target_utilization 62.0
 set scan_growth_per_flop 14.5
-set placement_growth 1.12
+set placement_growth 1.26
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_width 0.48
@@ -58,6 +60,9 @@ set pin_edge_keepout 20.0
 set min_route_layer Metal2
 set max_route_layer Metal4
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+# The router keeps 0.10 of Metal3 and Metal4 back instead of the placer's
+# 0.15, since at 0.15 four Metal3 cells in the datapath stayed one track over.
+set global_route_adjustments {Metal3 0.10 Metal4 0.10}
 
 # Power grid
 set rail_width 0.44
