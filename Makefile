@@ -122,8 +122,50 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
+# Line and branch coverage of both benches, by the sign-off command's coverage check
+.PHONY: coverage
+coverage:
+	signoff run signoff/hcu_lane.toml --only coverage -j $(THREADS) --out $(BUILD)/coverage/hcu_lane
+	signoff run signoff/dinant_hcu.toml --only coverage -j $(THREADS) --out $(BUILD)/coverage/dinant_hcu
+
 # Later stages
 -include flow/backend.mk
+
+# The project's own checks of what the sign-off command does not measure
+-include scripts/targets/targets.mk
+
+# Flat timing of both levels from their final netlists and SPEF
+# FLAT_OPTIONS=-development times placement estimates where a level has no
+# final files yet.
+FLAT_OPTIONS ?=
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing:
+	tclsh scripts/flat_timing/flat_timing.tcl -build $(BUILD) -out $(BUILD)/flat -threads $(THREADS) $(FLAT_OPTIONS)
+
+# The flat run must fail on the faults of tests/cases/flat_timing_damage.tcl,
+# and name each of them.
+flat-timing-fails:
+	mkdir -p $(BUILD)/flat
+	! tclsh scripts/flat_timing/flat_timing.tcl -build $(BUILD) -out $(BUILD)/flat/damaged -threads $(THREADS) \
+	  -damage tests/cases/flat_timing_damage.tcl $(FLAT_OPTIONS) > $(BUILD)/flat/damaged.log 2>&1
+	grep "^fail" $(BUILD)/flat/damaged.log
+	grep -q "^fail annotation func slow u_lane2 " $(BUILD)/flat/damaged.log
+	grep -q "^fail lane_pins clk_core func slow " $(BUILD)/flat/damaged.log
+	grep -q "^FLAT TIMING FAIL" $(BUILD)/flat/damaged.log
+
+# Sign-off of both levels from a clean checkout: every level to GDS, the
+# sign-off command on each, then the project's own checks. It takes hours and
+# runs outside CI. Each part runs even where an earlier one failed, and the
+# target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) backend
+	status=0; \
+	signoff run signoff/hcu_lane.toml -j $(THREADS) --out $(BUILD)/signoff/hcu_lane || status=1; \
+	signoff run signoff/dinant_hcu.toml -j $(THREADS) --out $(BUILD)/signoff/dinant_hcu || status=1; \
+	$(MAKE) -k flat-timing target-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(LANE) $(TOP) $(BUILD)/kit

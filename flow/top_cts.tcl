@@ -107,6 +107,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
+# The tree builder balances its macro and register trees, and the branches
+# behind the clock gates, only for a clock that is defined at the root it
+# builds from; at the port, it found no paths ("No paths found" for every
+# sink). For the build, clk_core is defined at the top branch; the SDC read
+# after the tree defines it at the port again.
+create_clock -name clk_core -period 10.0 [get_pins clk_core_top/X]
 set_dont_use $dont_use_cells
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -224,7 +230,7 @@ puts $report [format "clk_core  slow  lane flops %.3f ns (pins plus %.3f ns), to
 set bank_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram} {
-    lappend bank_arrivals [pin_arrival [$inst getName]/CLK]
+    lappend bank_arrivals [pin_arrival [$inst getName]/A_CLK]
   }
 }
 puts $report [format "clk_core  slow  banks from %.3f to %.3f ns" [tcl::mathfunc::min {*}$bank_arrivals] \

@@ -8,6 +8,12 @@ set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
   set view_corner $view
 }
+
+# Once the tree is built, the clocks are propagated, so that every arc of the
+# model counts from the lane's clock pin through the lane's own tree.
+if {![string match {[123]_*} $stage_input]} {
+  set ::clock_tree_built 1
+}
 source flow/scripts/load.tcl
 file mkdir $out/views
 

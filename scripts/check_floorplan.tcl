@@ -124,9 +124,12 @@ foreach inst [$block getInsts] {
 }
 set core_area_um2 [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area_um2}]
+# The lane's target holds for the routed lane, which the lane-utilization
+# check judges; the placed lane must leave the clock tree, hold buffers and
+# repair their room under it.
 if {$level eq "hcu_lane"} {
-  result [expr {abs($utilization - $target_utilization) <= 2.0}] utilization \
-    [format "%.1f%% of the core, target %.0f%% within 2 points" $utilization $target_utilization]
+  result [expr {$utilization <= $target_utilization}] utilization \
+    [format "%.1f%% of the core at placement, at most the routed target of %.0f%%" $utilization $target_utilization]
 } else {
   result 1 utilization [format "%.1f%% of the core, cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
 }

@@ -1,0 +1,43 @@
+# Faults for make flat-timing-fails, sourced by the flat timing session after linking
+
+# Lane 2 reads a SPEF whose one net is not in the lane, which annotates nothing.
+set empty_spef $out/empty.spef
+set spef [open $empty_spef w]
+puts $spef {*SPEF "ieee 1481-1999"
+*DESIGN "hcu_lane"
+*DATE "none"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "none"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 KOHM
+*L_UNIT 1 HENRY
+
+*D_NET no_such_net 0.001
+*CONN
+*P no_such_net I
+*CAP
+1 no_such_net 0.001
+*END}
+close $spef
+dict set spef_files u_lane2 $empty_spef
+
+# The top's clk_core wire to lane 3 is given 1 ns, far more than a routed
+# branch takes, so that lane 3's clock pin falls behind the other lanes'.
+# Lane 2's missing parasitics move its own clock pin by a few picoseconds at
+# most, so a lane pin failure is this fault's.
+set lane_pin [sta::find_pin u_lane3/clk_core]
+set outside [$lane_pin net]
+set drivers [get_pins -quiet -of_objects $outside -filter "direction == output"]
+if {![llength $drivers]} {
+  set drivers [get_ports -of_objects $outside]
+}
+foreach load [get_pins -of_objects [get_nets u_lane3/clk_core]] {
+  if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+  set_assigned_delay -net -from $drivers -to $load 1.0
+}
