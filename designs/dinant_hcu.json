@@ -76,7 +76,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring_first",
-      "+test=high_levels"
+      "+test=high_levels",
+      "+test=one_bank",
+      "+test=fill_running"
     ]
   },
   "spec": "doc/specification.rst",

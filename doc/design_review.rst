@@ -159,7 +159,8 @@ serial filing.
      - A full write buffer holds the walk for one cycle, so its oldest write
        gets the bank. The issue rate falls to about 1.5 cycles an index for
        that layout alone, and the insertion rate is kept.
-     - top bench, run ``test=one_bank``
+     - top bench, run ``test=one_bank``, with a due level of 256
+       particles in bank 0 (walk held, particle interval at most 3.0)
    * - Q2
      - A fill requested while ``RUN`` is set had two readings: wait for the
        queue to stop, or run at the end of the current step.
@@ -167,7 +168,7 @@ serial filing.
      - The fill runs after the current step ends and before any further
        step, through the same write buffer, and with ``RUN`` still set the
        steps continue from T = 0. The interface states this.
-     - not yet tested
+     - top bench, run ``test=fill_running``
    * - Q3
      - The queue's ``ins_ready`` rises before the top has fetched its
        configuration after a core reset.

@@ -44,8 +44,10 @@ SETS = [
 # Record classes. Codes 0 to 4 aim the criterion at L - 2 to L + 2, code 5 has
 # a zero denominator and code 6 a zero numerator. Codes 7 to 10 are random
 # records one FP32 step either side of a level boundary: just above and just
-# below q = 1, then just above and just below q = 4.
-CLASSES = 11
+# below q = 1, then just above and just below q = 4. Codes 11 and 12 are
+# random words over a wide exponent range, for the adders' alignment.
+CLASSES = 13
+BOUNDARY_CLASSES = 11
 ZERO_DENOMINATOR = 5
 ZERO_NUMERATOR = 6
 BOUNDARIES = [(1.0, 0), (1.0, -1), (4.0, 1), (4.0, 0)]
@@ -54,6 +56,9 @@ TARGET_DOWN = 0x80
 
 ORDERED_GROUPS = 0
 REVERSE_GROUPS = 1
+NO_REFILL = 0xFFFFFFFF
+BANKS = 16
+PARTICLES = 16384
 
 
 def scaled_jerk(values, config, level):
@@ -133,10 +138,28 @@ def boundary_record(rng, config, level, bound, side):
     raise RuntimeError(f"no boundary record at level {level} for q = {bound}")
 
 
+def wide_record(rng, config, level):
+    """Random words whose exponents spread over 2^-24 to 2^24 around the scaled jerk."""
+    for _ in range(100):
+        def word(centre):
+            return fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** (centre + rng.randint(-24, 24)))
+
+        step = config.step_exp + level
+        vectors = ([word(0) for _ in range(3)], [word(-step) for _ in range(3)],
+                   [word(0) for _ in range(3)], [word(-step) for _ in range(3)])
+        try:
+            evaluate(config, level, vectors)
+        except (lane.OutsideSpecification, AssertionError):
+            continue
+        return vectors
+    raise RuntimeError(f"no wide record inside the specification at level {level}")
+
+
 def target_code(target, level):
-    if target == math.inf:
+    """Offset of the target from the level, with targets beyond every level as the two infinities."""
+    if target == math.inf or (target != -math.inf and target - level > 100):
         return TARGET_UP
-    if target == -math.inf:
+    if target == -math.inf or target - level < -100:
         return TARGET_DOWN
     return (target - level) & 0xFF
 
@@ -181,7 +204,7 @@ def write_records(folder, rng):
     lines = [
         HEADER_LINE,
         "// Three lines of lane sets (ETA, LEVEL_MIN, LEVEL_MAX, POS_SCALE, VEL_SCALE, STEP_EXP from bit 0 up),",
-        "// then per set, level 0 to 15 and class 0 to 10 seven lines: input beats 3 to 5, output beats",
+        "// then per set, level 0 to 15 and class 0 to 12 seven lines: input beats 3 to 5, output beats",
         "// 0 to 2 for zero position and velocity (the increments), and the target with bit 8 set where",
         "// the axes may be reordered.",
     ]
@@ -193,9 +216,12 @@ def write_records(folder, rng):
                 if code < 7:
                     vectors = aimed_record(config, level, code)
                     orders = every_order
-                else:
+                elif code < BOUNDARY_CLASSES:
                     bound, side = BOUNDARIES[code - 7]
                     vectors = boundary_record(rng, config, level, bound, side)
+                    orders = [(0, 1, 2)]
+                else:
+                    vectors = wide_record(rng, config, level)
                     orders = [(0, 1, 2)]
                 result = evaluate(config, level, vectors)
                 check_moves(rng, config, level, vectors, result, orders)
@@ -210,22 +236,37 @@ def write_records(folder, rng):
 class StreamCase:
     """Issue stream of a run in which the bench takes fifth beats in groups of four."""
 
-    def __init__(self, name, count, fill_level, set_number, policy):
+    def __init__(self, name, count, fill_level, set_number, policy, refill=None):
         self.name = name
         self.count = count
         self.fill_level = fill_level
         self.set_number = set_number
         self.config = SETS[set_number]
         self.policy = policy
+        self.refill = refill
         self.steps = []
         self.fours = 0
         self.stop_step = 0
 
     def run(self, steps, stop_step, choose):
+        """Steps after the fill. A refill (step, count, level) is requested during that step
+        and runs when it ends, and the steps then start again from T = 0."""
         model = queue.QueueModel()
         model.fill(self.count, self.fill_level)
-        levels = [self.fill_level] * self.count
-        for step in range(steps):
+        levels = [0] * PARTICLES
+        levels[:self.count] = [self.fill_level] * self.count
+        schedule = [(step, False) for step in range(steps)]
+        if self.refill:
+            after, refill_count, refill_level = self.refill
+            if after > stop_step:
+                raise RuntimeError("the refill must come before the stop step")
+            schedule = [(step, False) for step in range(after + 1)] + [(step, True) for step in range(steps)]
+        refilled = False
+        for step, second in schedule:
+            if second and not refilled:
+                model.fill(refill_count, refill_level)
+                levels[:refill_count] = [refill_level] * refill_count
+                refilled = True
             block_time, issued = model.start_step()
             codes = choose(step, issued, levels)
             new_levels = [self.new_level(levels[index], code, block_time) for index, code in zip(issued, codes)]
@@ -263,15 +304,18 @@ class StreamCase:
                 word = queue.issue_word(index, position == 0, position == len(issued) - 1)
                 entries.append((word | code << 16, block_time))
 
+        refill = self.refill if self.refill else (NO_REFILL, 0, 0)
         header = [self.count, self.fill_level, self.set_number, len(entries),
-                  len(self.steps), self.stop_step, self.fours, self.policy]
+                  len(self.steps), self.stop_step, self.fours, self.policy, *refill, 0]
         lines = [
             HEADER_LINE,
             f"// {title}",
             "// Header: particles, fill level, lane set, entries, steps, stop step, groups of four",
-            "// into one level, dispatch (0 lanes 0 to 3, 1 lanes 3 to 0). Entry: issue data with",
-            "// the class in bits 19:16, block time.",
-            " ".join(f"{word:08x}" for word in header),
+            "// into one level, dispatch (0 lanes 0 to 3, 1 lanes 3 to 0), then the step during which",
+            "// a second fill is requested (ffffffff for none), its particles and level, and a zero.",
+            "// Entry: issue data with the class in bits 19:16, block time.",
+            " ".join(f"{word:08x}" for word in header[:8]),
+            " ".join(f"{word:08x}" for word in header[8:]),
         ]
         for number, (word, block_time) in enumerate(entries):
             if number in comments:
@@ -285,7 +329,7 @@ def make_steps(rng):
     weights = [1, 2, 3, 2, 1, 1, 1, 1, 1, 1, 1]
 
     def choose(step, issued, levels):
-        return rng.choices(range(CLASSES), weights, k=len(issued))
+        return rng.choices(range(BOUNDARY_CLASSES), weights, k=len(issued))
 
     model = case.run(16, 12, choose)
     spread = [level for level, size in enumerate(model.population()) if size]
@@ -310,6 +354,38 @@ def make_four_insert(rng):
     return case
 
 
+def make_one_bank(rng):
+    """Particles i with i mod 16 = 0 drop to level 1 at T = 0 and the rest rise to level 3, so the
+    steps at T = 2, 4 and 6 walk bank 0 alone while their returns append to chains in bank 0."""
+    case = StreamCase("one_bank", 4096, 2, 0, ORDERED_GROUPS)
+    weights = [1, 2, 3, 2, 1, 1, 1, 1, 1, 1, 1]
+
+    def choose(step, issued, levels):
+        if step == 0:
+            return [1 if index % BANKS == 0 else ZERO_DENOMINATOR for index in issued]
+        return rng.choices(range(BOUNDARY_CLASSES), weights, k=len(issued))
+
+    case.run(4, 1, choose)
+    if len(case.steps[1][1]) != case.count // BANKS:
+        raise RuntimeError("one_bank step 1 does not walk every particle of bank 0")
+    for block_time, issued, _, _ in case.steps[1:]:
+        if any(index % BANKS for index in issued):
+            raise RuntimeError(f"one_bank step at T {block_time} does not walk bank 0 alone")
+    return case
+
+
+def make_fill_running(rng):
+    """A fill into level 10, above LEVEL_MAX of set A, requested during the third step."""
+    case = StreamCase("fill_running", 64, 1, 0, ORDERED_GROUPS, refill=(2, 48, 10))
+    weights = [1, 2, 3, 2, 1, 1, 1, 1, 1, 1, 1]
+
+    def choose(step, issued, levels):
+        return rng.choices(range(BOUNDARY_CLASSES), weights, k=len(issued))
+
+    case.run(6, 3, choose)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -322,6 +398,8 @@ def main():
     write_records(folder, rng)
     make_steps(rng).write(folder, "Groups of four in issue order over several block steps and levels")
     make_four_insert(rng).write(folder, "Groups of four taken in one cycle, lanes 3 to 0 in issue order")
+    make_one_bank(rng).write(folder, "A due level whose particles all sit in bank 0, after a step that sorts them out")
+    make_fill_running(rng).write(folder, "A fill requested during a step, then steps from T = 0 on the new lists")
 
 
 if __name__ == "__main__":

@@ -44,15 +44,15 @@ if {[catch {
     lassign $west west_x west_name west_bottom west_right west_top
     lassign $east east_x east_name east_bottom east_right east_top
     set width [expr {double($east_x - $west_right) / $dbu}]
-    set shared [expr {min($west_top, $east_top) - max($west_bottom, $east_bottom)}]
+    set overlap [expr {min($west_top, $east_top) - max($west_bottom, $east_bottom)}]
     lappend channels [format "%s-%s %.2f" $west_name $east_name $width]
-    puts [format "channel %s to %s: %.2f um wide, %.2f um long" $west_name $east_name $width [expr {double($shared) / $dbu}]]
+    puts [format "channel %s to %s: %.2f um wide, %.2f um long" $west_name $east_name $width [expr {double($overlap) / $dbu}]]
     if {$width < 0} {
       lappend faults [format "%s overlaps %s by %.2f um" $west_name $east_name [expr {-$width}]]
     } elseif {$width > $limit_um} {
       lappend faults [format "%s to %s is %.2f um wide" $west_name $east_name $width]
     }
-    if {$shared <= 0} {
+    if {$overlap <= 0} {
       lappend faults "$west_name and $east_name share no rows"
     }
   }
