@@ -1,20 +1,18 @@
-# Back end of both levels: clock tree, routing, repair on extracted
+# Back end of both levels: clock tree, routing with repair on extracted
 # parasitics, final database, GDS and the layout pictures
 
-.PHONY: lane-cts lane-route lane-repair lane-final lane-gds lane-picture
-.PHONY: top-cts top-route top-repair top-final top-gds top-picture backend
+.PHONY: lane-cts lane-route lane-final lane-gds lane-picture
+.PHONY: top-cts top-route top-final top-gds top-picture backend
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
-lane-repair: $(LANE)/5_repair.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-picture: $(BUILD)/backend/hcu_lane.png
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
-top-repair: $(TOP)/5_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-picture: $(BUILD)/backend/dinant_hcu.png
@@ -40,10 +38,8 @@ $(BUILD)/%/stamps/4_cts: $$(cts_inputs_$$*) FORCE
 	  flow/scripts/clock_report.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/clock_trunk.tcl
 
 $(BUILD)/%/stamps/5_route: FORCE
-	@flow/scripts/stamp.sh $@ flow/route.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/block_antennas.tcl
-
-$(BUILD)/%/stamps/5_repair: FORCE
-	@flow/scripts/stamp.sh $@ flow/repair.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/extract.tcl
+	@flow/scripts/stamp.sh $@ flow/route.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/block_antennas.tcl \
+	  flow/scripts/routing.tcl flow/scripts/extract.tcl
 
 $(BUILD)/%/stamps/6_final: FORCE
 	@flow/scripts/stamp.sh $@ flow/finish.tcl flow/scripts/port_registers.tcl flow/scripts/clock_report.tcl \
@@ -59,12 +55,8 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/4_cts
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/5_route
 	$(call stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
-$(BUILD)/%/5_repair.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/5_repair
-	$(call stage,$*,$(OPENROAD) flow/repair.tcl,5_repair)
-	cat $(BUILD)/$*/reports/5_repair_slack.txt
-
 # The DEF, netlist and parasitics come with the database.
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_repair.odb $(BUILD)/%/stamps/6_final
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/6_final
 	$(call stage,$*,$(OPENROAD) flow/finish.tcl,6_final)
 	cat $(BUILD)/$*/reports/6_final_slack.txt $(BUILD)/$*/reports/6_final_figures.txt
 
