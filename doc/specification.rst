@@ -830,9 +830,9 @@ lane bench, 11 runs          all pass, ``latency_cycles`` 37, ``interval_cycles`
 lane bench at FP_ADDERS = 3  10 pass, ``latency_cycles`` 35, ``interval_cycles`` 8.0
 lane coverage                lines 98.7%, branches 98.3%
 lane mutants                 28 of 30, and 19 of 20 in control logic
-top bench, 8 runs            all pass, ``particle_interval_cycles`` 2.994, ``issue_interval_cycles`` 1.000
-top coverage                 lines 98.5%, branches 95.8%
-top mutants                  19 of 30 against a bar of 26, and 15 of 20 in control logic
+top bench, 11 runs           all pass, ``particle_interval_cycles`` 2.994, ``issue_interval_cycles`` 1.000
+top coverage                 lines 98.5%, branches 97.7%
+top mutants                  26 of 30 against a bar of 26
 Murphi, message model        1,013,545 states in 16 s, no error, liveness proved
 Murphi, pipeline model       three sizes, up to 3,103,590 states in 125 s, no error, every cover hit
 Murphi, fault variants       six planted faults, each ends with an error trace
@@ -847,9 +847,15 @@ design,bench,coverage,mutants``, whose 11 runs are ``workload``,
 package. Its ``commit`` run fails there because the lane drains before the
 bench's ring write ends, which the run assumes it does not. The top bench's
 runs are ``workload``, ``steps``, ``four_insert``, ``stall_end``,
-``backpressure``, ``reset_core``, ``reset_ring`` and ``ring_first``, built
-with Verilator as the sign-off command builds them, and its coverage and
-mutants come from a sign-off run with these eight runs. The Murphi figures
+``backpressure``, ``reset_core``, ``reset_ring``, ``ring_first``,
+``high_levels``, ``one_bank`` and ``fill_running``, built with Verilator as
+the sign-off command builds them, and its figures come from ``signoff run
+signoff/dinant_hcu.toml --only bench,mutants,coverage`` with these eleven
+runs at commit 7d3b25f. Its mutant survivors are a criterion raise flag in
+one lane, one bit of the criterion's squarer, an FP32 adder alignment
+constant and a ring node write of a packet that lost its last word, which
+the interface leaves undefined. ``one_bank`` also reports an issue interval
+of 1.38 and a particle interval of 2.965 with all traffic in one bank. The Murphi figures
 come from ``make -C model/murphi all faults`` with four threads, and the
 four-state check is ``scripts/xcheck/run.py`` in Icarus, which watches every
 control output for 400 cycles after release.
@@ -899,9 +905,10 @@ Known weaknesses
 * ``rec_out_ready`` enters on the north edge and feeds the ``ins_valid``
   register at the south edge, a path across the lane's height inside the
   4.7 ns record budget.
-* The first synthesis is twice the specification's estimate, and the lane
-  outline has not yet been derived from the growth after the clock tree.
-  The last placement already fills 63% of the lane's core, and setup after
-  placement is up to 0.16 ns short in the lane and 0.12 ns at the top.
-* The top's mutant score is below the bar, with survivors in the ring
-  registers, the criterion's arithmetic and the queue's chain selection.
+* The first synthesis is twice the specification's estimate. The lane
+  outline is now derived from the growth measured on the routed lane (run
+  lane_closure).
+* The top's mutant score meets the bar with four survivors: three in the
+  lanes' arithmetic as seen from the top, and one in the ring node's
+  handling of a packet that lost its last word, which the interface leaves
+  undefined and no run tests.

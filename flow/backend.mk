@@ -16,14 +16,14 @@ top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-picture: $(BUILD)/backend/dinant_hcu.png
-backend: lane-gds lane-views top-gds lane-picture top-picture
+backend: lane-gds lane-views top-gds lane-picture top-picture handoff
 
 # Each level's clock tree stage, and what it reads besides its checkpoint:
 # the top balances to the latency that the routed lane publishes.
 cts_script_hcu_lane := flow/cts.tcl
 cts_script_dinant_hcu := flow/top_cts.tcl
-cts_inputs_dinant_hcu := $(LANE)/reports/6_final_figures.txt
-$(LANE)/reports/6_final_figures.txt: $(LANE)/6_final.odb ;
+cts_inputs_dinant_hcu := $(LANE)/views/hcu_lane_latency.txt
+$(LANE)/views/hcu_lane_latency.txt: $(LANE)/views/hcu_lane_slow.lib ;
 
 # Layouts streamed with each level's GDS: the kit's cells, and at the top the
 # banks and the routed lane.
@@ -70,3 +70,18 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(BUILD)/%/stamps/6_gds
 $(BUILD)/backend/%.png: $(BUILD)/%/6_final.gds flow/scripts/layout_picture.py
 	mkdir -p $(BUILD)/backend
 	$(PYTHON_EXE) flow/scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/sg13g2.lyp --out $@
+
+# Hand-off: each level's GDS, final netlist, extracted parasitics and
+# constraints, and the lane's abstract and timing views at each corner,
+# gathered in one folder for integration
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: lane-gds lane-views top-gds
+	mkdir -p $(HANDOFF)/hcu_lane $(HANDOFF)/dinant_hcu
+	cp $(LANE)/views/hcu_lane.lef $(LANE)/views/hcu_lane_slow.lib $(LANE)/views/hcu_lane_fast.lib \
+	  $(LANE)/views/hcu_lane_typ.lib $(HANDOFF)/hcu_lane/
+	for level in hcu_lane dinant_hcu; do \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
+	    constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*

@@ -57,25 +57,27 @@ detailed_routing 5_route
 # so that its next pass routes only what changed. Read afresh from the
 # database, the router took every net as new (360,000 violations in its
 # first pass), and a full second route moved the long nets elsewhere.
-extract_and_read $out/5_route_detailed.spef
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_route_electrical_detailed.txt
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
-if {[remove_rebuffer_chains]} {
+# Rebuffer chains stay here: removing them after detailed routing took the
+# lane from -0.31 to -0.52 ns; the router then stopped on signal 11 in its
+# incremental pass, as it did again without the removal (run lane_closure).
+# A level whose configuration sets repair_after_routing to 0 skips it.
+if {$repair_after_routing} {
+  extract_for_repair $out/5_route_detailed.spef
+  report_worst_slack -max
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_route_electrical_detailed.txt
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -skip_buffering
+  repair_timing -setup -setup_margin 0.05
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/5_congestion_detailed_repair.rpt
+  global_connect
+  detailed_routing 5_route_repair
 }
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_congestion_detailed_repair.rpt
-global_connect
-detailed_routing 5_route_repair
 
 place_fill
 

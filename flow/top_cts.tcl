@@ -14,8 +14,8 @@ source flow/scripts/clock_report.tcl
 source flow/scripts/rebuffer_chains.tcl
 source flow/scripts/clock_trunk.tcl
 
-# Published lane latency, from the lane's final database
-set figures_file $::env(FLOW_LANE)/reports/6_final_figures.txt
+# Published lane latency, written with the lane's timing views
+set figures_file $::env(FLOW_LANE)/views/hcu_lane_latency.txt
 if {![file exists $figures_file]} {
   error "no published lane latency: $figures_file is missing"
 }

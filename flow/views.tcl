@@ -28,6 +28,15 @@ if {$view eq "lef"} {
   set model $out/views/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 
+  # The lane's one published clock latency, the mean arrival at its
+  # registers at the slow corner, which the top's tree balances to
+  if {$view eq "slow" && [info exists ::clock_tree_built]} {
+    set latency_file [open $out/views/${level}_latency.txt w]
+    puts $latency_file [format "clk_core  slow  published latency %.3f ns  from %s" \
+      [mean_clock_arrival clk_core slow] $stage_input]
+    close $latency_file
+  }
+
   # Before the clock tree is built, the model's clock tree latency is that of
   # an unbuffered net to every flop, several nanoseconds. It is set to zero,
   # as for an ideal clock.
