@@ -5,7 +5,6 @@ source flow/scripts/load.tcl
 source flow/scripts/rebuffer_chains.tcl
 source flow/scripts/block_antennas.tcl
 source flow/scripts/routing.tcl
-source flow/scripts/extract.tcl
 
 # Antenna diodes at the lanes' edges, on the top
 if {"hcu_lane" in $macros} {
@@ -48,37 +47,11 @@ global_route -end_incremental -congestion_report_file $out/reports/5_congestion_
 antennas_on_global_routes 5_route
 detailed_routing 5_route
 
-# Repair on extracted parasitics
-# Detailed routing lengthens some nets well beyond the global router's
-# estimate, and no repair runs inside it: on the lane, worst setup went from
-# +0.02 ns at global route to -0.73 ns extracted, with slew up to 4.2 ns on
-# record-buffer nets (run lane_closure). The routed design is extracted and
-# repaired in this session, where the router's guides still match its wires,
-# so that its next pass routes only what changed. Read afresh from the
-# database, the router took every net as new (360,000 violations in its
-# first pass), and a full second route moved the long nets elsewhere.
-# Rebuffer chains stay here: removing them after detailed routing took the
-# lane from -0.31 to -0.52 ns; the router then stopped on signal 11 in its
-# incremental pass, as it did again without the removal (run lane_closure).
-# A level whose configuration sets repair_after_routing to 0 skips it.
-if {$repair_after_routing} {
-  extract_for_repair $out/5_route_detailed.spef
-  report_worst_slack -max
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_route_electrical_detailed.txt
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin 0.05
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/5_congestion_detailed_repair.rpt
-  global_connect
-  detailed_routing 5_route_repair
-}
-
+# No repair runs after detailed routing. Run lane_closure tried it three
+# ways: the router read afresh took every net as new, a full second route
+# moved the long nets elsewhere, and in the same session the router stopped
+# on signal 11 on the lane and left the new nets of the repair unrouted on
+# the top. Repair happens at global route, with slew and capacitance margins.
 place_fill
 
 # Reports

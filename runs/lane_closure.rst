@@ -54,4 +54,75 @@ Three ways of repairing the routed lane were tried.
    session extracts its own result, repairs it with slew and capacitance
    margins of 20%, and routes again incrementally while the router's guides
    still match its wires. The repair at global route takes the same margins.
-   This is the flow now (commit 3c3ec55); its figures follow below.
+   The detailed route before the repair read -2.06 ns extracted. The
+   repair reached -0.305 ns; removing rebuffer chains (82 cells) then took it
+   to -0.52 ns, and the second, incremental pass of the router stopped on
+   signal 11. Without the chain removal, the same pass stopped on signal 11
+   again, in the router's pin access (``FlexPA::genInstRowPattern``). The
+   top, with the same stage, routed clean (run top_clock_tree).
+
+The three attempts missed, and the lane now routes without repair after
+detailed routing. The top's build showed the third way to leave the new nets
+of the repair unrouted (run top_backend), so the flow no longer repairs
+after detailed routing at either level. The same placement has given -0.73 and -2.06 ns extracted
+in two routes, so the record-buffer read-mux nets that run to the output
+buffer, driven by ``a22oi_1`` and ``o21ai_1`` cells, are what limits it:
+their length after detailed routing varies by route and is not seen at
+global route. The next step is in the RTL or the floorplan: a register or a
+placement region between the record buffer's read mux and the output
+buffer, or stronger drivers forced there.
+
+Sign-off of the routed lane
+---------------------------
+
+``signoff run signoff/hcu_lane.toml -j 6`` on the lane routed without repair
+after detailed routing (the flow of this record's commit; its figures also
+in ``runs/signoff.csv`` from the ``--record`` run). 26 checks pass, among
+them drc (0 violations), lvs, equiv, gatesim, routing, antenna, crossings,
+power, ir, clocks, bench, coverage and mutants. Three fail:
+
+.. code-block:: text
+
+   FAIL  electrical   slew up to 4.664 ns (limit 2.507) on record-buffer clock-gate enables,
+                      capacitance up to 441.8 fF (limit 300), one gated clock root with fanout 16
+   FAIL  slack        setup/func/slow_1p08V_125C: -2.8753 ns, 953 of 10010 endpoints
+   ERROR record       runs/signoff.csv had no row for hcu_lane
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Target
+   * - setup, slow corner, func
+     - -2.875 ns
+     - 0
+   * - hold, fast corner
+     - +0.030 ns
+     - 0
+   * - clock latency (mean arrival), slow
+     - 2.103 ns
+     - 2.4 ns share
+   * - clock skew
+     - 0.309 ns
+     - 0.35 ns share
+   * - port skew
+     - 0.129 ns
+     - 0.2 ns share
+   * - utilization
+     - 61.6%
+     - 62%
+   * - IR drop
+     - 0.113% (1.35 mV)
+     - 1.5%
+   * - power, func workload
+     - 31.6 mW
+     -
+   * - DRC, LVS
+     - 0, match
+     - clean
+
+The project's own checks on the same database: ``make scan-shift-lane``
+passes (chains of 2,329, 2,329 and 315 flops shift their traced length),
+``make hold-share-lane`` gives 0.43% of standard-cell area, and ``make
+lane-utilization`` 61.6%.

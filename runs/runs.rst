@@ -58,3 +58,53 @@ beside this file give the causes and fixes.
      - none left after extra global-route passes
      - 0 router violations, antennas 0; KLayout DRC not run
      - 735,581 um2 of cells, 71% after routing
+   * - lane_closure, first route
+     - hcu_lane
+     - 2182f23
+     - detailed route, extracted
+     - -0.73 ns
+     - not read
+     - +0.01 ns
+     - none
+     - 0 router violations
+     - 61.6% of 1,360.80 x 907.20 um
+   * - lane_closure, repair and full second route
+     - hcu_lane
+     - 3c3ec55
+     - final, extracted
+     - -2.03 ns
+     - -292.9 ns
+     - +0.03 ns
+     - none
+     - 0 router violations
+     - 61.6%
+   * - lane_closure, sign-off
+     - hcu_lane
+     - this record's commit
+     - GDS, sign-off
+     - -2.875 ns
+     - 953 endpoints
+     - +0.030 ns
+     - none
+     - 0 (KLayout DRC), LVS match
+     - 61.6%
+   * - top_clock_tree
+     - dinant_hcu
+     - f9736f5 (scratch)
+     - final, extracted
+     - +0.36 ns
+     - 0
+     - +0.05 ns
+     - none
+     - 0 router violations
+     - 40.8% with lanes
+   * - top_backend
+     - dinant_hcu
+     - this record's commit
+     - GDS
+     - -0.39 ns (flow, nominal RC)
+     - not read
+     - +0.17 ns slow
+     - none
+     - 0 router violations; KLayout DRC see record
+     - 40.8% of 5,763.36 x 2,881.68 um with lanes

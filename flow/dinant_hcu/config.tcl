@@ -63,7 +63,6 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route_adjustments {}
-set repair_after_routing 1
 
 # Power grid
 set rail_width 0.44

@@ -63,10 +63,6 @@ set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 # The router keeps 0.10 of Metal3 and Metal4 back instead of the placer's
 # 0.15, since at 0.15 four Metal3 cells in the datapath stayed one track over.
 set global_route_adjustments {Metal3 0.10 Metal4 0.10}
-# Repair after detailed routing is off: on the lane the router stopped on
-# signal 11 in its pin access in the second, incremental pass, in two runs
-# (run lane_closure).
-set repair_after_routing 0
 
 # Power grid
 set rail_width 0.44

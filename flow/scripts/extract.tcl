@@ -11,16 +11,3 @@ proc extract_and_read {spef} {
   }
 }
 
-# For repair on a routed design: the extracted parasitics, with placement
-# estimates under them for the nets that repair changes. Repair re-estimates a
-# changed net by the session's last estimate, and the global router's trees
-# no longer match a design that diodes and detailed routing have changed
-# (RSZ-0074 on the top).
-proc extract_for_repair {spef} {
-  global corners
-  extract_and_read $spef
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}

@@ -31,9 +31,11 @@ top_index = layout.cell(arguments.top).cell_index()
 # Cell layouts
 # The LEF abstracts are emptied, and the kit's layouts fill the cells of the
 # same names. Vias stay as the DEF reader drew them.
+abstracts = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        abstracts.add(cell.name)
 for gds in arguments.gds:
     layout.read(gds)
 
@@ -42,10 +44,12 @@ streamed.dbu = layout.dbu
 top = streamed.create_cell(arguments.top)
 top.copy_tree(layout.cell(arguments.top))
 
-# Every cell must have a layout, and nothing may stand beside the top cell.
+# Every cell that the DEF placed must have a layout, and nothing may stand
+# beside the top cell. Cells that the kit's layouts bring empty of their own
+# (some of the SRAM's edge cells) are theirs to be.
 errors = 0
 for cell in streamed.each_cell():
-    if cell.is_empty():
+    if cell.name in abstracts and cell.is_empty():
         print(f"error: cell {cell.name} has no layout")
         errors += 1
     if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
