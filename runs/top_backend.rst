@@ -57,3 +57,37 @@ Three fanout pins over 8 remain in ``u_queue/u_write_buffer``
 lane's layouts once the streamer stopped requiring a layout of the SRAM's
 own empty edge cells. The sign-off run of the top follows in the closing
 section of this record.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/dinant_hcu.toml -j 8 --record`` on this database. The
+lane macro is timed by its views from ``4_cts``. Passed: lock, design, size,
+structure, equiv, bench, crossings, coverage, placement, parasitics,
+antenna, corners, grid, rtl, gatesim, power, constrained, exceptions, sdc,
+macros, routing, ir and mutants. Open:
+
+.. code-block:: text
+
+   electrical  bank A_DOUT up to 88.54 fF (at most 64) at the slow corner
+   slack       setup/func/slow -1.1096 ns, 9 of 8862 endpoints (walk to write buffer)
+               hold/func/fast -0.0227 ns, 1 endpoint (scan_in[1] to a walk register's scan input)
+   clocks      slew at typical 370.29 ps (at most 150) on two walk registers
+   lvs         11 of 12: nothing shows that the hcu_lane macro is clean
+   drc         had not finished when the pass closed
+
+The project's own checks on both routed levels (``make flat-timing
+hold-share lane-channels scan-shift-flat``):
+
+.. code-block:: text
+
+   flat setup, func, slow        -2.014 ns   (the lane's own paths, nominal parasitics)
+   flat hold, func, fast          0.000 ns
+   clk_core insertion, slow       3.997 ns   limit 5.1
+   clk_core skew, slow            0.855 ns   limit 0.6, banks' A_CLK to walk registers
+   clk_core lane pins             0.027 ns   limit 0.1
+   port-register spread, slow     0.152 ns   limit 0.3
+   clk_ring lane pins, slow       0.163 ns   limit 0.1
+   hold buffers, flat             0.99% of standard-cell area, limit 10%
+   channels between lanes         40.32 um each, limit 50
+   scan shift, flat               15 chains pass
