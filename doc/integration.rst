@@ -12,9 +12,8 @@ and its budgets in the Dinant-HCU specification.
 Outline and pins
 ----------------
 
-The top's floorplan is 5,423.52 by 2,711.76 um, a 2:1 rectangle. It will
-be derived again once the lanes' outline includes the growth after the clock
-tree. The four lanes' stream ports are on the north edge on Metal4, each
+The top's floorplan is 5,763.36 by 2,881.68 um, a 2:1 rectangle derived
+from the lane's outline of 1,360.80 by 907.20 um (run top_backend). The four lanes' stream ports are on the north edge on Metal4, each
 lane's straight above the lane, with lane 0 at the west. The issue stream
 sits at the centre of the north edge. Clocks, resets, test and ring ports
 enter on the west edge on Metal3, below the lane row. Signals use Metal1 to

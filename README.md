@@ -9,8 +9,9 @@ in 16 SRAM banks and issues the indices of each block step.
 The design is **not signed off**. Both levels are routed and streamed to
 GDS by make. The lane's sign-off run passes DRC, LVS, equivalence, gate-level
 simulation, IR drop and 21 other checks, and fails setup timing by 2.88 ns
-and the electrical limits on the same nets. The top's sign-off run is
-partial; its open items are in `signoff/pending`.
+and the electrical limits on the same nets. The top's sign-off run passes
+23 checks and misses setup by 1.11 ns on 9 endpoints; its open items, and
+those of the project's own checks, are in `signoff/pending`.
 
 ![dinant_hcu routed: four lanes along the north edge, two rows of eight banks](doc/images/dinant_hcu_routed.png)
 
@@ -38,13 +39,15 @@ lane-picture`).
 | Lane utilization | 62% | 61.6% | lane sign-off, `make lane-utilization` |
 | Lane IR drop | 1.5% | 0.113% | lane sign-off |
 | Lane DRC, LVS | clean | 0 violations, LVS match | lane sign-off |
-| Top setup, hold (flow, nominal RC) | 0 ns | **-0.39 ns**, +0.17 ns slow / see run | run top_backend |
-| Top clock skew, insertion (top registers) | 0.6 ns across levels, 5.1 ns | 0.52 ns, 4.00 ns | run top_backend, flow report |
-| Lane pins spread | 0.1 ns | 0.011 ns (placement estimate) | run top_backend |
-| Hold buffers | 10% | lane 0.43% | `make hold-share-lane` |
+| Top setup, hold | 0 ns | **-1.11 ns** (9 endpoints), **-0.023 ns** (one scan path) | top sign-off, run top_backend |
+| Clock skew, insertion across both levels | 0.6 ns, 5.1 ns | **0.855 ns**, 3.997 ns | `make flat-timing`, run top_backend |
+| Arrival spread at the lanes' port registers | 0.3 ns | 0.152 ns | `make flat-timing` |
+| Lane pins spread | 0.1 ns | clk_core 0.027 ns, **clk_ring 0.163 ns** | `make flat-timing` |
+| Hold buffers | 10% | 0.99% flat, lane 0.43% | `make hold-share` |
 | Channels between lanes | 50 um | 40.32 um | floorplan |
-| Scan shift | every chain | lane: 3 chains pass | `make scan-shift-lane` |
-| Flat timing | see the specification | not run on routed data | |
+| Scan shift | every chain | 15 chains pass, flat | `make scan-shift-flat` |
+| Top IR drop, DRC, LVS | 1.5%, clean | IR pass; **DRC unfinished, LVS waits for a clean lane** | top sign-off |
+| Flat setup, hold | 0 ns | **-2.014 ns** (lane paths), 0.000 ns | `make flat-timing` |
 
 Figures come from the runs in `runs/runs.rst` and its records. Bold rows
 are misses; every miss is in `signoff/pending`.
