@@ -78,7 +78,8 @@
       "+test=ring_first",
       "+test=high_levels",
       "+test=one_bank",
-      "+test=fill_running"
+      "+test=fill_running",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/specification.rst",

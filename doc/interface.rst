@@ -835,6 +835,30 @@ zero, and writes to one are ignored. After a reset a node ignores words
 until it sees ``first`` high, so a packet cut by a reset is lost whole. A
 node in reset drives ``ring_out_valid`` low.
 
+A packet can also lose its last words, so that a word with ``first`` high or
+a cycle with ``ring_in_valid`` low comes where a data word is due. A node
+loads a register only when the command word of a write is followed by both
+data words on the next two cycles. A write that is cut short therefore
+changes no register, and a cut ``COMMIT`` sends nothing. A node that takes a
+read that is cut short after its first data word replaces that word with
+bits 15:0 of the register. Every node passes the words of a cut packet on
+as it would those of a whole one, with ``hop`` decremented, and serves a
+packet that starts in the next cycle as usual.
+
+.. list-table:: Packets cut short, as a node that takes them handles them
+   :header-rows: 1
+
+   * - Words that arrive
+     - Write
+     - Read
+   * - command, data bits 15:0, then ``first`` high or ``ring_in_valid``
+       low
+     - no register changes
+     - bits 15:0 of the register in place of the data word
+   * - command, then ``first`` high or ``ring_in_valid`` low
+     - no register changes
+     - nothing replaced
+
 Lane registers
 ~~~~~~~~~~~~~~
 

@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import gen_lane_cases as lane_cases  # noqa: E402
 import hcu_model as lane  # noqa: E402
 import hcu_queue_model as queue  # noqa: E402
 
@@ -386,6 +387,338 @@ def make_fill_running(rng):
     return case
 
 
+# Arithmetic cases for test=arithmetic. The bench sends every record to each
+# of the four lanes while the queue is stopped at T = 0, so that any level
+# may rise. One lane set serves them all. Its scales keep every bit of the
+# products in the fixed-point increments at level 5.
+ARITHMETIC_SET = lane.LaneConfig(eta=fp32(0.02), level_min=0, level_max=15, pos_scale=70, vel_scale=55,
+                                 step_exp=-20)
+STICKY_LEVEL = 5
+SIGN = lane.SIGN_BIT
+
+
+def aligned_sum(a, b, subtract, fault=None):
+    """a + b, or a - b, with the alignment of the lane's FP32 adders.
+
+    The operand of smaller magnitude is shifted right by the exponent
+    difference (at most 31) with guard, round and sticky bits, and its
+    mantissa bit i joins the sticky bit when the shift exceeds i + 3. The
+    fault (side, bit, kind) concerns bit `bit` of the smaller operand when it
+    is operand `side` ("a" or "b"): "missed" leaves it out of the sticky bit,
+    "counted" puts it in whatever the shift.
+    """
+    field_a = (a >> 23) & 0xFF
+    field_b = (b >> 23) & 0xFF
+    mantissa_a = (a & 0x7FFFFF) | 0x800000 if field_a else 0
+    mantissa_b = (b & 0x7FFFFF) | 0x800000 if field_b else 0
+    sign_b = (b >> 31) ^ subtract
+    if (b & 0x7FFFFFFF) > (a & 0x7FFFFFFF):
+        side, large_sign, large_field, large, small_sign, small = "a", sign_b, field_b, mantissa_b, a >> 31, mantissa_a
+        shift = field_b - field_a
+    else:
+        side, large_sign, large_field, large, small_sign, small = "b", a >> 31, field_a, mantissa_a, sign_b, mantissa_b
+        shift = field_a - field_b
+    shift = min(shift, 31)
+
+    # alignment
+    aligned = (small << 3) >> shift
+    for bit in range(24):
+        counted = shift > bit + 3
+        if fault is not None and fault[:2] == (side, bit):
+            counted = fault[2] == "counted"
+        if counted and small >> bit & 1:
+            aligned |= 1
+
+    # sum, normalization and rounding to nearest even
+    total = (large << 3) - aligned if large_sign != small_sign else (large << 3) + aligned
+    if total == 0:
+        return 0
+    zeros = 28 - total.bit_length()
+    normalized = total << zeros
+    exponent = large_field + 1 - zeros
+    mantissa = normalized >> 4
+    guard = normalized >> 3 & 1
+    sticky = normalized & 7 != 0
+    rounded = mantissa + (guard & (sticky | mantissa & 1))
+    if rounded >> 24:
+        exponent += 1
+    if exponent < 1:
+        return large_sign << 31
+    if exponent > 254:
+        return large_sign << 31 | lane.INFINITY
+    return large_sign << 31 | exponent << 23 | (rounded & 0x7FFFFF)
+
+
+def check_aligned_sum(rng):
+    """The alignment form gives the model's sums when no fault is set."""
+    for _ in range(20000):
+        base = rng.randint(30, 220)
+        a = rng.getrandbits(1) << 31 | base << 23 | rng.getrandbits(23)
+        b = rng.getrandbits(1) << 31 | max(0, base - rng.randint(0, 40)) << 23 | rng.getrandbits(23)
+        a, b = rng.choice([(a, b), (b, a)])
+        subtract = rng.getrandbits(1)
+        if subtract and rng.random() < 0.1:
+            b = a ^ rng.getrandbits(4)
+        if aligned_sum(a, b, subtract) != lane.fp_add(a, b ^ subtract << 31):
+            raise RuntimeError(f"aligned_sum({a:08x}, {b:08x}, {subtract}) differs from the model")
+
+
+# FP32 adder of each corrector sum with two adders, as in the specification's slot table
+SUM_ADDER = {"A": 0, "w": 0, "u": 1, "d": 1, "S1": 1}
+
+
+def axis_with_adders(config, level, position, velocity, a0, j0, a1, j1, adder=None, fault=None):
+    """One axis of the corrector in the interface's order of operations, with the fault in one adder."""
+    def add(name, a, b, subtract=0):
+        return aligned_sum(a, b, subtract, fault if SUM_ADDER[name] == adder else None)
+
+    e = config.step_exp + level
+    steps = {"J0": lane.fp_scale(j0, e), "J1": lane.fp_scale(j1, e)}
+    steps["A"] = add("A", a0, a1, 1)
+    steps["u"] = add("u", steps["J1"], steps["J0"])
+    steps["w"] = add("w", lane.fp_scale(steps["A"], 1), steps["u"])
+    steps["d"] = add("d", steps["J1"], steps["J0"], 1)
+    steps["C"] = lane.fp_mul(steps["w"], lane.FP_SIX)
+    steps["S1"] = add("S1", steps["d"], lane.fp_scale(steps["C"], -1))
+    steps["px"] = lane.fp_mul(steps["S1"], lane.FP_K24)
+    steps["qx"] = lane.fp_mul(steps["C"], lane.FP_K30)
+    steps["pv"] = lane.fp_mul(steps["S1"], lane.FP_K6)
+    steps["qv"] = lane.fp_scale(steps["C"], -3)
+    for word in steps.values():
+        lane.fp_fields(word)
+
+    position_shift = 2 * e + config.pos_scale
+    velocity_shift = e + config.vel_scale
+    new_position = (position + lane.fix(steps["px"], position_shift) - lane.fix(steps["qx"], position_shift)) & MASK64
+    new_velocity = (velocity + lane.fix(steps["pv"], velocity_shift) - lane.fix(steps["qv"], velocity_shift)) & MASK64
+    return new_position, new_velocity, steps
+
+
+def record_with_adders(config, block_time, level, beats, adder=None, fault=None):
+    """Output beats and new level of a record, as hcu_model.lane_record, with the fault in one adder."""
+    fixed = [beats[b] >> (64 * k) & MASK64 for b in range(3) for k in range(2)]
+    words = [lane.fp_word(beats, k) for k in range(12)]
+    a0, j0, a1, j1 = words[0:3], words[3:6], words[6:9], words[9:12]
+    axes = [axis_with_adders(config, level, fixed[n], fixed[3 + n], a0[n], j0[n], a1[n], j1[n], adder, fault)
+            for n in range(3)]
+    steps = [axis[2] for axis in axes]
+    verdict = lane.criterion(config.eta, level, a1, [s["J1"] for s in steps], [s["S1"] for s in steps],
+                             [s["C"] for s in steps])
+    fixed_out = [axis[0] for axis in axes] + [axis[1] for axis in axes]
+    out = [fixed_out[2 * b] | fixed_out[2 * b + 1] << 64 for b in range(3)]
+    new_level = lane.new_level(level, verdict["target"], config.level_min, config.level_max, block_time)
+    return out, new_level
+
+
+def sticky_axis(rng, adder, side, bit, kind):
+    """Words (a0, j0, a1, j1) of one axis whose first sum on the adder depends on the sticky bit of
+    one mantissa bit of the smaller operand.
+
+    That bit is the lowest set bit of the smaller operand. For "missed" the shift is bit + 4, so it
+    is the only bit shifted out and alone makes the sticky bit. For "counted" the shift is bit + 1,
+    so it is the guard bit with nothing below it. The first sum is A = a0 - a1 on adder 0 (u, d and
+    j0, j1 zero) and u = J1 + J0 on adder 1 (a0 equal to a1).
+    """
+    e = ARITHMETIC_SET.step_exp + STICKY_LEVEL
+    shift = bit + 4 if kind == "missed" else bit + 1
+    fault = (side, bit, kind)
+    for _ in range(400):
+        large_field = rng.randint(120, 134)
+        fraction = ((rng.getrandbits(23) >> bit << bit) | 1 << bit) & 0x7FFFFF
+        large = rng.getrandbits(1) << 31 | large_field << 23 | rng.getrandbits(23)
+        small = rng.getrandbits(1) << 31 | (large_field - shift) << 23 | fraction
+        a, b = (large, small) if side == "b" else (small, large)
+        subtract = 1 if adder == 0 else 0
+        if aligned_sum(a, b, subtract) == aligned_sum(a, b, subtract, fault):
+            continue
+        if adder == 0:
+            words = (a, 0, b, 0)
+        else:
+            same = rng.getrandbits(1) << 31 | rng.randint(120, 134) << 23 | rng.getrandbits(23)
+            words = (same, lane.fp_scale(b, -e), same, lane.fp_scale(a, -e))
+
+        # the changed sum must reach the corrected position or velocity
+        right = axis_with_adders(ARITHMETIC_SET, STICKY_LEVEL, 0, 0, *words)
+        wrong = axis_with_adders(ARITHMETIC_SET, STICKY_LEVEL, 0, 0, *words, adder, fault)
+        if right[:2] != wrong[:2]:
+            return words
+    return None
+
+
+def add_sticky_records(rng, records):
+    """Each adder, operand side and mantissa bit of the smaller operand, its sticky bit missed and
+    counted wrongly, three axes a record."""
+    cases = []
+    for adder in (0, 1):
+        for side in ("b", "a"):
+            for bit in range(24):
+                for kind in ("missed", "counted"):
+                    words = sticky_axis(rng, adder, side, bit, kind)
+                    if words is None:
+                        print(f"  adder {adder} operand {side} bit {bit}: no sum that a {kind} sticky bit changes")
+                        continue
+                    cases.append(((adder, (side, bit, kind)), words))
+    rng.shuffle(cases)
+    for start in range(0, len(cases), 3):
+        chosen = cases[start:start + 3]
+        while len(chosen) < 3:
+            chosen.append((None, (0, 0, 0, 0)))
+        vectors = [[words[k] for _, words in chosen] for k in range(4)]
+        beats = lane.pack_record([0, 0, 0], [0, 0, 0], *vectors)
+        result = evaluate(ARITHMETIC_SET, STICKY_LEVEL, vectors)
+        for target, _ in chosen:
+            if target is None:
+                continue
+            if record_with_adders(ARITHMETIC_SET, 0, STICKY_LEVEL, beats, *target)[0] == result["beats"][:3]:
+                raise RuntimeError(f"sticky case {target} does not reach the record's output")
+        names = ", ".join(f"adder {t[0]} {t[1][0]} bit {t[1][1]} {t[1][2]}" for t, _ in chosen if t is not None)
+        records.append((f"sticky: {names}", STICKY_LEVEL, vectors, result))
+
+
+def square_term_vectors(rng, term, fractions):
+    """Vectors whose new level the given squarer term decides, with the set's fixed ETA.
+
+    S1 has one nonzero component D, which carries the term, and C and a1 are
+    zero, so that q = ETA j2 / s2 with s2 the square of D alone. J1 is zero on
+    the axis of D and J0 = J1 - (D on that axis), and a0 = -(J0 + J1) / 2 gives
+    w = 0. J1 is scaled by s, which is bisected to the level boundary at q = 1
+    or q = 4, and the side of it is kept where a squarer without the term
+    gives another level.
+    """
+    for _ in range(400):
+        level = rng.randint(1, 14)
+        e = ARITHMETIC_SET.step_exp + level
+        axis = rng.randrange(3)
+        snap = rng.getrandbits(1) << 31 | rng.randint(124, 130) << 23 | rng.choice(fractions) << 7 \
+            | rng.getrandbits(7)
+        direction = [0.0 if k == axis else rng.uniform(0.2, 1.0) * rng.choice((-1, 1)) for k in range(3)]
+        bound = rng.choice([0, 2])
+
+        def vectors_at(s):
+            jerk_1 = [fp32(s * direction[k]) for k in range(3)]
+            jerk_0 = [snap ^ SIGN if k == axis else jerk_1[k] for k in range(3)]
+            a0 = [lane.fp_scale(lane.fp_add(jerk_0[k], jerk_1[k]) ^ SIGN, -1) for k in range(3)]
+            return (a0, [lane.fp_scale(w, -e) for w in jerk_0], [0, 0, 0], [lane.fp_scale(w, -e) for w in jerk_1])
+
+        def exponent_of_q(s):
+            verdict = evaluate(ARITHMETIC_SET, level, vectors_at(s))["criterion"]
+            if verdict["q"] is None:
+                return -math.inf
+            return verdict["q"][1]
+
+        low, high = 2.0 ** -30, 2.0 ** 10
+        if not exponent_of_q(low) < bound <= exponent_of_q(high):
+            continue
+        for _ in range(200):
+            middle = math.sqrt(low * high) if high / low > 1.001 else (low + high) / 2
+            if vectors_at(middle) in (vectors_at(low), vectors_at(high)):
+                break
+            if exponent_of_q(middle) >= bound:
+                high = middle
+            else:
+                low = middle
+        for s in (low, high):
+            vectors = vectors_at(s)
+            beats = lane.pack_record([0, 0, 0], [0, 0, 0], *vectors)
+            try:
+                right = lane.lane_record(ARITHMETIC_SET, 0, level, beats)["level"]
+            except lane.OutsideSpecification:
+                continue
+            if lane_cases.level_without(term, ARITHMETIC_SET, 0, level, beats) != right:
+                return level, vectors
+    return None
+
+
+def add_square_records(rng, records):
+    for term in lane_cases.square_terms():
+        fractions = lane_cases.deciding_fractions(term)
+        if not fractions:
+            # an odd operand has an odd square, so the lowest diagonal term never reaches the kept bits
+            continue
+        found = square_term_vectors(rng, term, fractions)
+        if found is None:
+            raise RuntimeError(f"no level boundary record for squarer term {term}")
+        level, vectors = found
+        records.append((f"squarer term {term}", level, vectors, evaluate(ARITHMETIC_SET, level, vectors)))
+
+
+def add_zero_denominator_records(rng, records):
+    """S1 zero with C or J1 zero, so that the denominator is zero and the level must rise.
+
+    The other magnitudes are spread over the whole range, because a zero denominator raises
+    the level whatever they are: J1 alone from 2^-120 to 2^100 (C zero), C alone with a1 from
+    zero to far above C (0/0), and every vector zero.
+    """
+    # J0 = J1 and A = -J1 give w = 0, C = 0, d = 0 and S1 = 0
+    for field in (7, 27, 67, 107, 127, 147, 187, 227):
+        level = rng.randint(0, 14)
+        e = ARITHMETIC_SET.step_exp + level
+        jerk = [rng.getrandbits(1) << 31 | (field + rng.randint(-2, 2)) << 23 | rng.getrandbits(23) for _ in range(3)]
+        scaled = [lane.fp_scale(w, -e) for w in jerk]
+        vectors = ([w ^ SIGN for w in jerk], scaled, [0, 0, 0], scaled)
+        result = evaluate(ARITHMETIC_SET, level, vectors)
+        if result["target"] != math.inf:
+            raise RuntimeError(f"x/0 record with J1 near 2^{field - 127} has a nonzero denominator")
+        records.append((f"zero denominator, J1 near 2^{field - 127}", level, vectors, result))
+
+    # j1 zero and J0 = -3A give u = -3A, w = -A, C = -6A, d = 3A and S1 = 0
+    for offset in (None, -40, -10, 0, 10, 40):
+        while True:
+            level = rng.randint(0, 14)
+            e = ARITHMETIC_SET.step_exp + level
+            step = [rng.getrandbits(1) << 31 | rng.randint(120, 134) << 23 | rng.getrandbits(12) << 11
+                    for _ in range(3)]
+            if offset is None:
+                a1 = [0, 0, 0]
+            else:
+                a1 = [rng.getrandbits(1) << 31 | ((w >> 23 & 0xFF) + offset) << 23 | rng.getrandbits(23) for w in step]
+            a0 = [lane.fp_add(x, y) for x, y in zip(a1, step)]
+            differences = [lane.fp_sub(x, y) for x, y in zip(a0, a1)]
+            if any(lane.fp_fields(w)[1] & 0x7 for w in differences):
+                continue
+            jerk_0 = [lane.fp_scale(lane.fp_mul(w, fp32(-3.0)), -e) for w in differences]
+            vectors = (a0, jerk_0, a1, [0, 0, 0])
+            result = evaluate(ARITHMETIC_SET, level, vectors)
+            if result["target"] == math.inf and result["criterion"]["num"] is None:
+                break
+        name = "0/0, a1 zero" if offset is None else f"0/0, a1 2^{offset} times A"
+        records.append((name, level, vectors, result))
+
+    zero = [0, 0, 0]
+    level = rng.randint(0, 14)
+    records.append(("0/0, every vector zero", level, (zero, zero, zero, zero),
+                    evaluate(ARITHMETIC_SET, level, (zero, zero, zero, zero))))
+
+
+def write_arithmetic(folder, rng):
+    check_aligned_sum(rng)
+    records = []
+    add_zero_denominator_records(rng, records)
+    add_sticky_records(rng, records)
+    add_square_records(rng, records)
+
+    lines = [
+        HEADER_LINE,
+        "// Arithmetic cases that the bench sends to every lane with the queue stopped at T = 0.",
+        "// Line 0 holds the lane set as in top_records.hex and line 1 the number of records. Each",
+        "// record then has seven lines: input beats 3 to 5, output beats 0 to 2 for zero position",
+        "// and velocity (the increments), and the level in bits 19:16 with the target in bits 7:0.",
+        f"{set_word(ARITHMETIC_SET):032x}",
+        f"{len(records):032x}",
+    ]
+    for number, (name, level, vectors, result) in enumerate(records):
+        # the full model agrees with the adder form on every record
+        beats = lane.pack_record([0, 0, 0], [0, 0, 0], *vectors)
+        if record_with_adders(ARITHMETIC_SET, 0, level, beats) != (result["beats"][:3], result["level"]):
+            raise RuntimeError(f"record {number} ({name}): the adder form differs from the model")
+        meta = target_code(result["target"], level) | level << 16
+        lines.append(f"// record {number} level {level} target {result['target']} new level {result['level']}: {name}")
+        for beat in result["input"][3:] + result["beats"][:3] + [meta]:
+            lines.append(f"{beat:032x}")
+    (folder / "top_arithmetic.hex").write_text("\n".join(lines) + "\n")
+    print(f"top_arithmetic.hex: {len(records)} records")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -400,6 +733,7 @@ def main():
     make_four_insert(rng).write(folder, "Groups of four taken in one cycle, lanes 3 to 0 in issue order")
     make_one_bank(rng).write(folder, "A due level whose particles all sit in bank 0, after a step that sorts them out")
     make_fill_running(rng).write(folder, "A fill requested during a step, then steps from T = 0 on the new lists")
+    write_arithmetic(folder, random.Random(arguments.seed + 1))
 
 
 if __name__ == "__main__":
