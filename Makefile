@@ -159,6 +159,16 @@ flat-timing-fails:
 	grep -q "^fail hold_path shift fast " $(FLAT_OUT)/damaged.log
 	grep -q "^FLAT TIMING FAIL" $(FLAT_OUT)/damaged.log
 
+# Partition budgets: the specification's table and its hand-off copy, written
+# from the rows in flow/handoff/partition_budgets.toml and the reports of the
+# final runs. BUDGET_OPTIONS names other reports or runs (--path SOURCE=PATH,
+# --run SOURCE=RUN).
+BUDGET_OPTIONS ?=
+.PHONY: budgets
+budgets:
+	python3 flow/handoff/partition_budgets.py --definition flow/handoff/partition_budgets.toml \
+	  --csv doc/partition_budgets.csv --rst doc/partition_budgets.rst $(BUDGET_OPTIONS)
+
 # Sign-off of both levels from a clean checkout: every level to GDS, the
 # sign-off command on each, then the project's own checks. It takes hours and
 # runs outside CI. Each part runs even where an earlier one failed, and the

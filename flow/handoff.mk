@@ -68,10 +68,10 @@ $(HANDOFF)/dinant_hcu_%.lib: $(TOP)/6_final.odb $(HANDOFF)/dinant_hcu_%.spef $(H
 # the final lane, as the session of the delivered slow model gives it.
 $(HANDOFF)/hcu_lane_latency.txt: $(LANE)/views/hcu_lane_latency.txt $(HANDOFF)/hcu_lane_slow.lib
 	$(call handoff_begin,copy of $< (make lane-views) matching the session of hcu_lane_slow.lib)
-	@grep -qxF "$$(cat $<)" $(HANDOFF)/logs/hcu_lane_slow.lib.log || { \
-	  echo "$<: $$(cat $<)"; \
+	@while read -r line; do grep -qxF "$$line" $(HANDOFF)/logs/hcu_lane_slow.lib.log || { \
+	  echo "$<: $$line"; \
 	  echo "delivered slow model: $$(grep 'published latency' $(HANDOFF)/logs/hcu_lane_slow.lib.log)"; \
-	  echo "the published lane latency is not that of the final lane"; exit 1; }
+	  echo "the published lane latency is not that of the final lane"; exit 1; }; done < $<
 	cp $< $@.part
 	mv $@.part $@
 
@@ -106,22 +106,48 @@ $(HANDOFF)/%_fast.spef: $(BUILD)/%/6_final_fast.spef $(BUILD)/%/6_final.spef flo
 	$(call handoff_step,cp $< $@.part)
 	mv $@.part $@
 
-# Constraints by mode, as committed
-$(HANDOFF)/%_func.sdc: constraints/%.sdc
-	$(call handoff_copy)
+# Constraints by mode
+# The committed SDC counts its port budgets from the mean clock arrival
+# through sign-off's helper. Each mode is written again from the final
+# database with those arrivals as figures (slow corner), then read in OpenSTA
+# on the final netlist without the helper, where it must read cleanly,
+# constrain every port and give the writing session's slacks again. The top
+# is timed with the delivered lane model in both sessions.
+handoff_sdc_views_dinant_hcu := $(HANDOFF)/hcu_lane_slow.lib $(HANDOFF)/hcu_lane.lef \
+  $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
+handoff_sdc_lane_dinant_hcu := HANDOFF_LANE_MODEL=$(HANDOFF)/hcu_lane_slow.lib HANDOFF_LANE_ABSTRACT=$(HANDOFF)/hcu_lane.lef
+handoff_sdc_inputs = $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.v $(HANDOFF)/$*_slow.spef $(handoff_sdc_views_$*) \
+  flow/handoff/sdc.tcl flow/handoff/check_sdc.tcl flow/handoff/slack_groups.tcl
+define handoff_sdc
+	$(call handoff_begin,openroad flow/handoff/sdc.tcl on $(BUILD)/$*/6_final.odb with $*_slow.spef from $< and checked by flow/handoff/check_sdc.tcl)
+	$(call handoff_step,FLOW_LEVEL=$* FLOW_OUT=$(BUILD)/$* HANDOFF_MODE=$(1) HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF)/$*_slow.spef \
+	  HANDOFF_FILE=$@.part $(handoff_sdc_lane_$*) $(OPENROAD) flow/handoff/sdc.tcl)
+	$(call handoff_step,FLOW_LEVEL=$* HANDOFF_FILE=$@.part HANDOFF_NETLIST=$(BUILD)/$*/6_final.v \
+	  HANDOFF_SPEF=$(HANDOFF)/$*_slow.spef $(handoff_sdc_lane_$*) sta -no_splash -exit flow/handoff/check_sdc.tcl)
+	mv $@.part $@
+endef
 
-$(HANDOFF)/%_shift.sdc: constraints/%_shift.sdc
-	$(call handoff_copy)
+$(HANDOFF)/%_func.sdc: constraints/%.sdc $$(handoff_sdc_inputs)
+	$(call handoff_sdc,func)
+
+$(HANDOFF)/%_shift.sdc: constraints/%_shift.sdc $$(handoff_sdc_inputs)
+	$(call handoff_sdc,shift)
 
 # Partition budgets
+# make budgets writes the table from the reports of the sign-off runs and
+# flat timing, which make signoff runs after the hand-off, so the hand-off
+# takes the committed table.
 $(HANDOFF)/partition_budgets.csv: doc/partition_budgets.csv
-	$(call handoff_copy)
+	$(call handoff_copy, (make budgets))
 
 # Each check of the hand-off must fail on a wrong input and name the fault:
 # the top's netlist without the lane's, the lane's GDS in place of the top's,
-# the nominal SPEF in place of the slow corner's, and the lane's netlist in
-# place of the top's. Like the target checks, this reads the checkpoints as
-# they stand and never builds them.
+# the nominal SPEF in place of the slow corner's, the lane's netlist in place
+# of the top's, the committed lane SDC, which sources sign-off's helper, a
+# written lane SDC damaged by tests/cases/handoff_sdc_damage.sed, and a lane
+# figures report without the insertion delay that the partition budgets read.
+# Like the target checks, this reads the checkpoints and reports as they stand
+# and never builds them.
 HANDOFF_FAILS ?= $(BUILD)/handoff_fails
 .PHONY: handoff-fails
 handoff-fails:
@@ -136,4 +162,21 @@ handoff-fails:
 	! python3 flow/handoff/flat_netlist.py --top $(LANE)/6_final.v --lane $(LANE)/6_final.v \
 	  --out $(HANDOFF_FAILS)/flat.v > $(HANDOFF_FAILS)/flat.log 2>&1
 	grep -q "defines no module dinant_hcu" $(HANDOFF_FAILS)/flat.log
+	! FLOW_LEVEL=hcu_lane HANDOFF_FILE=constraints/hcu_lane.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
+	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef sta -no_splash -exit flow/handoff/check_sdc.tcl > $(HANDOFF_FAILS)/sdc_committed.log 2>&1
+	grep -q "sources a file: source /opt/signoff/sdc.tcl" $(HANDOFF_FAILS)/sdc_committed.log
+	FLOW_LEVEL=hcu_lane FLOW_OUT=$(LANE) HANDOFF_MODE=func HANDOFF_SDC=constraints/hcu_lane.sdc \
+	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef HANDOFF_FILE=$(HANDOFF_FAILS)/hcu_lane_func.sdc \
+	  $(OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_FAILS)/sdc_written.log 2>&1
+	sed -f tests/cases/handoff_sdc_damage.sed $(HANDOFF_FAILS)/hcu_lane_func.sdc > $(HANDOFF_FAILS)/hcu_lane_func_damaged.sdc
+	! FLOW_LEVEL=hcu_lane HANDOFF_FILE=$(HANDOFF_FAILS)/hcu_lane_func_damaged.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
+	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef sta -no_splash -exit flow/handoff/check_sdc.tcl > $(HANDOFF_FAILS)/sdc_damaged.log 2>&1
+	grep -q "^unconstrained: rec_out_ready$$" $(HANDOFF_FAILS)/sdc_damaged.log
+	grep -q "^read_sdc: Warning .*'rec_in_ready_late' not found" $(HANDOFF_FAILS)/sdc_damaged.log
+	rm -f $(HANDOFF_FAILS)/partition_budgets.csv
+	! python3 flow/handoff/partition_budgets.py --definition flow/handoff/partition_budgets.toml \
+	  --path lane_figures=tests/cases/budgets_lane_figures.txt --csv $(HANDOFF_FAILS)/partition_budgets.csv \
+	  > $(HANDOFF_FAILS)/budgets.log 2>&1
+	grep -q "^tests/cases/budgets_lane_figures.txt: no figure after 'insertion'" $(HANDOFF_FAILS)/budgets.log
+	test ! -e $(HANDOFF_FAILS)/partition_budgets.csv
 	@echo "HANDOFF CHECKS FAIL AS EXPECTED"

@@ -30,12 +30,14 @@ if {$view eq "lef"} {
   set model $out/views/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 
-  # The lane's one published clock latency, the mean arrival at its
-  # registers at the slow corner, which the top's tree balances to
+  # The lane's published clock latencies, the mean arrival at its registers
+  # at the slow corner for each clock, which the top's trees balance to
   if {$view eq "slow" && [info exists ::clock_tree_built]} {
     set latency_file [open $out/views/${level}_latency.txt w]
-    puts $latency_file [format "clk_core  slow  published latency %.3f ns  from %s" \
-      [mean_clock_arrival clk_core slow] $stage_input]
+    foreach clock {clk_core clk_ring} {
+      puts $latency_file [format "%-9s slow  published latency %.3f ns  from %s" \
+        $clock [mean_clock_arrival $clock slow] $stage_input]
+    }
     close $latency_file
   }
 

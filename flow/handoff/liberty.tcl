@@ -27,9 +27,11 @@ if {[info exists lane_folder]} {
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name ${level}_$view_corner -cell_name $level $model
 
-# The lane's clock latency at its registers, as the lane publishes it, so that
+# The lane's clock latencies at its registers, as the lane publishes it, so that
 # the hand-off can hold the published figure to the delivered model
 if {$level eq "hcu_lane" && $view_corner eq "slow"} {
-  puts [format "clk_core  slow  published latency %.3f ns  from %s" \
-    [mean_clock_arrival clk_core slow] $stage_input]
+  foreach clock {clk_core clk_ring} {
+    puts [format "%-9s slow  published latency %.3f ns  from %s" \
+      $clock [mean_clock_arrival $clock slow] $stage_input]
+  }
 }
