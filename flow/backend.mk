@@ -46,7 +46,7 @@ $(BUILD)/%/stamps/5_route: FORCE
 
 $(BUILD)/%/stamps/5_eco: FORCE
 	@flow/scripts/stamp.sh $@ flow/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_guides.tcl flow/eco_route.tcl \
-	  flow/scripts/routing.tcl flow/scripts/extract.tcl
+	  flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$*/config.tcl $(wildcard flow/$*/eco_*.tcl)
 
 $(BUILD)/%/stamps/6_final: FORCE
 	@flow/scripts/stamp.sh $@ flow/finish.tcl flow/scripts/port_registers.tcl flow/scripts/clock_report.tcl \

@@ -1,7 +1,8 @@
 # Post-route ECO, second session: repair on the routed database's parasitics
 # The ECO is four sessions. An extraction session (flow/scripts/eco_extract.tcl)
-# writes the routed database's SPEF at each corner. This one reads it, takes
-# the fill out, repairs timing and the electrical limits,
+# writes the routed database's SPEF at each corner. This one reads it, does
+# the level's clock work where it has any, takes the fill out, repairs
+# timing and the electrical limits,
 # places the new and resized cells legally with every other cell locked, and
 # destroys the wires of each net whose pins changed or moved. It writes
 # 5_eco_placed.odb and the list of those nets. The third session
@@ -45,20 +46,6 @@ foreach corner $corners {
 eco_figures "before the ECO, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $out/reports/5_eco_before_paths.txt
 
-# A routed database that meets timing and the electrical limits on its
-# extracted parasitics goes through unchanged.
-set electrical_file [open $out/reports/5_eco_electrical.txt]
-set electrical_violations [regexp -all {VIOLATED} [read $electrical_file]]
-close $electrical_file
-file delete $out/5_eco_placed.odb $out/reports/5_eco_nets.txt
-if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && $electrical_violations == 0} {
-  set report [open $out/reports/5_eco_figures.txt a]
-  puts $report "ECO: none needed; the routed database is written unchanged"
-  close $report
-  write_db $out/5_eco.odb
-  exit
-}
-
 # Snapshot of every cell's master and place, and every net's pins
 proc net_pins {net} {
   set pins {}
@@ -75,6 +62,35 @@ set before_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Clock work of the level on the extracted parasitics, where it has any
+if {[file exists flow/$level/eco_clock.tcl]} {
+  source flow/$level/eco_clock.tcl
+}
+set clock_changes 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]
+      || [lindex [dict get $before_cells [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    incr clock_changes
+  }
+}
+
+# A routed database that meets timing and the electrical limits on its
+# extracted parasitics, with no clock change, goes through unchanged.
+set electrical_file [open $out/reports/5_eco_electrical.txt]
+set electrical_violations [regexp -all {VIOLATED} [read $electrical_file]]
+close $electrical_file
+file delete $out/5_eco_placed.odb $out/reports/5_eco_nets.txt
+if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && $electrical_violations == 0 && $clock_changes == 0} {
+  set report [open $out/reports/5_eco_figures.txt a]
+  puts $report "ECO: none needed; the routed database is written unchanged"
+  close $report
+  write_db $out/5_eco.odb
+  exit
+}
+if {$clock_changes} {
+  eco_figures "after the clock branches, extracted"
 }
 
 # Repair
@@ -127,7 +143,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: $upsized new buffers taken to sg13g2_buf_4"
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+# A level can aim its setup repair higher, for the nets whose wires the ECO
+# destroys, which this session times without parasitics.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.02
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.02

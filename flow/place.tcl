@@ -5,6 +5,18 @@ source flow/scripts/load.tcl
 # Global placement
 global_placement -density $place_density
 
+# Regions
+# A level's regions guide global placement only. Repair and clock buffers
+# join no group, and the legalizer keeps every cell outside a group out of
+# the group's region: with the top's regions kept, 1,532 repair buffers found
+# no legal site. The regions are removed once the cells have their places.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Scan chains
 source flow/scripts/scan_chains.tcl
 

@@ -14,6 +14,7 @@ source flow/scripts/clock_report.tcl
 source flow/scripts/rebuffer_chains.tcl
 source flow/scripts/clock_trunk.tcl
 source flow/scripts/clock_sinks.tcl
+source flow/scripts/clock_fanout.tcl
 source flow/scripts/clock_balance.tcl
 
 # Published lane latency, written with the lane's timing views
@@ -25,9 +26,12 @@ set figures_channel [open $figures_file]
 set figures [read $figures_channel]
 close $figures_channel
 if {![regexp {clk_core\s+slow\s+published latency\s+([0-9.]+) ns} $figures -> lane_latency]} {
-  error "no published lane latency in $figures_file"
+  error "no published lane clk_core latency in $figures_file"
 }
-puts "lane clk_core latency, slow corner: $lane_latency ns"
+if {![regexp {clk_ring\s+slow\s+published latency\s+([0-9.]+) ns} $figures -> lane_ring_latency]} {
+  error "no published lane clk_ring latency in $figures_file"
+}
+puts "lane latency, slow corner: clk_core $lane_latency ns, clk_ring $lane_ring_latency ns"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -130,9 +134,37 @@ foreach {side first second} {west 0 1 east 2 3} {
 # flops, the flat skew miss of run top_backend.
 set top_net [trunk_buffer clk_core_top $trunk_cell $tap_x [expr {$tap_y - 12.0}] $tap_net]
 set register_net [trunk_buffer clk_core_registers $trunk_cell $tap_x [expr {$tap_y - 36.0}] $top_net]
-foreach iterm $top_sinks {
-  $iterm connect $register_net
+
+# Branch of the bank channel
+# The walk and write buffer sit in the bank channel and the rest of the queue
+# in the band above the upper bank row. On one tree the builder joined the
+# two by nets across the bank row, which global routing took 0.5 pF long
+# around the banks, and the band's west leaves arrived 1.8 ns late. The
+# channel's registers hang on a branch of their own, fed straight down the
+# gap between the middle banks at the die centre.
+set upper_row_bottom 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram && [$inst getOrient] ne "MX"} {
+    set upper_row_bottom [expr {min($upper_row_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
 }
+set channel_sinks {}
+foreach iterm $top_sinks {
+  if {[lindex [iterm_centre $iterm] 1] < $upper_row_bottom} {
+    lappend channel_sinks $iterm
+  } else {
+    $iterm connect $register_net
+  }
+}
+set channel_y 0.0
+foreach iterm $channel_sinks {
+  set channel_y [expr {$channel_y + [lindex [iterm_centre $iterm] 1] / [llength $channel_sinks]}]
+}
+set channel_net [trunk_buffer clk_core_channel $trunk_cell $tap_x $channel_y $top_net]
+foreach iterm $channel_sinks {
+  $iterm connect $channel_net
+}
+puts [format "clk_core: %d channel sinks on their own branch at y %.1f um" [llength $channel_sinks] $channel_y]
 set bank_x 0.0
 set bank_y 0.0
 foreach iterm $bank_sinks {
@@ -157,7 +189,7 @@ foreach inst [port_registers] {
   dict set port_names [$inst getName] 1
 }
 set port_sinks {}
-foreach iterm [$register_net getITerms] {
+foreach iterm [concat [$register_net getITerms] [$channel_net getITerms]] {
   if {[$iterm isInputSignal] && [dict exists $port_names [[$iterm getInst] getName]]} {
     lappend port_sinks $iterm
   }
@@ -177,20 +209,83 @@ foreach iterm $port_sinks {
   $iterm connect $port_net
 }
 if {![llength $port_sinks]} {
-  error "no clk_core port registers on the register branch"
+  error "no clk_core port registers on the register and channel branches"
 }
 puts "clk_core: [llength $port_sinks] port registers on their own branch"
-detailed_placement
-fix_trunk_buffers
 puts "clk_core trunk and lane branches: [llength $::trunk_buffers] buffers"
 
+# clk_ring trunk
+# The builder's own ring tree reached the four lane pins 0.165 ns apart and
+# the top's ring registers 0.70 ns after the lanes' (flat timing, run
+# top_signoff). clk_ring now takes the same form as clk_core: a trunk from the
+# west port along the lane row, 6 um below the clk_core trunk, to a tap
+# midway between the inner lanes' ring clock pins, equal branches to the
+# four pins, and a branch of the top's ring registers, which is delayed
+# after the tree is built until it arrives with the lanes' ring registers.
+set ring_port [$block findBTerm clk_ring]
+set ring_net [$ring_port getNet]
+set ring_lane_pins {}
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "hcu_lane"} {
+    lappend ring_lane_pins $iterm
+  } else {
+    lappend ring_sinks $iterm
+  }
+}
+if {[llength $ring_lane_pins] != 4} {
+  error "clk_ring reaches [llength $ring_lane_pins] lane clock pins, not 4"
+}
+set ring_lane_pins [lsort -command {apply {{a b} {
+  expr {[lindex [iterm_centre $a] 0] < [lindex [iterm_centre $b] 0] ? -1 : 1}
+}}} $ring_lane_pins]
+foreach iterm [concat $ring_lane_pins $ring_sinks] {
+  $iterm disconnect
+}
+set ring_box [$ring_port getBBox]
+set ring_port_y [expr {([$ring_box yMin] + [$ring_box yMax]) / 2.0 / $dbu}]
+set ring_xy [lmap iterm $ring_lane_pins {iterm_centre $iterm}]
+set ring_tap_x [expr {([lindex $ring_xy 1 0] + [lindex $ring_xy 2 0]) / 2.0}]
+set ring_y [expr {$pin_y - 30.0}]
+set net [trunk_buffer clk_ring_trunk_0 $trunk_cell [expr {$core_x + 8.0}] $ring_port_y $ring_net]
+set ring_tap_net [trunk_line clk_ring_trunk $trunk_cell [expr {$core_x + 8.0}] $ring_port_y $ring_tap_x $ring_y \
+  $trunk_step $net]
+foreach {side first second} {west 0 1 east 2 3} {
+  set split_x [expr {([lindex $ring_xy $first 0] + [lindex $ring_xy $second 0]) / 2.0}]
+  set split_net [trunk_line clk_ring_${side} $trunk_cell $ring_tap_x $ring_y $split_x $ring_y $trunk_step $ring_tap_net]
+  foreach index [list $first $second] {
+    set lane_net [trunk_line clk_ring_lane$index $trunk_cell $split_x $ring_y [lindex $ring_xy $index 0] $ring_y \
+      [expr {$trunk_step * 0.75}] $split_net]
+    [lindex $ring_lane_pins $index] connect $lane_net
+  }
+}
+set ring_x 0.0
+set ring_sink_y 0.0
+foreach iterm $ring_sinks {
+  lassign [iterm_centre $iterm] x y
+  set ring_x [expr {$ring_x + $x / [llength $ring_sinks]}]
+  set ring_sink_y [expr {$ring_sink_y + $y / [llength $ring_sinks]}]
+}
+set ring_top_net [trunk_buffer clk_ring_top $trunk_cell $ring_tap_x [expr {$ring_y - 12.0}] $ring_tap_net]
+set ring_line [trunk_line clk_ring_register_line $trunk_cell $ring_tap_x [expr {$ring_y - 12.0}] $ring_x \
+  $ring_sink_y $trunk_step $ring_top_net]
+set ring_register_net [trunk_buffer clk_ring_registers $trunk_cell $ring_x $ring_sink_y $ring_line]
+foreach iterm $ring_sinks {
+  $iterm connect $ring_register_net
+}
+puts [format "clk_ring: %d top sinks on their own branch, centre %.1f %.1f um" [llength $ring_sinks] $ring_x $ring_sink_y]
+
+detailed_placement
+fix_trunk_buffers
+puts "clk_core and clk_ring trunks and branches: [llength $::trunk_buffers] buffers"
+
 # Tree
-# Built below the top branch, below every clock gate on it, and on clk_ring,
-# whose lane pins take the tree builder's macro branch. The trunk nets are
-# not listed, so they keep the buffers placed above. The builder splits the
+# Built below the top branches of both clocks and below every clock gate.
+# The trunk nets are not listed, so they keep the buffers placed above. The builder splits the
 # list at spaces, so the names go as one string, not as a Tcl list, which
 # would escape their brackets again.
-set tree_nets [list [$register_net getName] [$bank_net getName] [$port_net getName] clk_ring]
+set tree_nets [list [$register_net getName] [$channel_net getName] [$bank_net getName] [$port_net getName] \
+  [$ring_register_net getName]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -198,9 +293,10 @@ foreach inst [$block getInsts] {
 # The tree builder balances its macro and register trees, and the branches
 # behind the clock gates, only for a clock that is defined at the root it
 # builds from; at the port, it found no paths ("No paths found" for every
-# sink). For the build, clk_core is defined at the top branch; the SDC read
-# after the tree defines it at the port again.
+# sink). For the build, each clock is defined at its top branch; the SDC
+# read after the tree defines both at their ports again.
 create_clock -name clk_core -period 10.0 [get_pins clk_core_top/X]
+create_clock -name clk_ring -period 40.0 [get_pins clk_ring_top/X]
 set_dont_use $dont_use_cells
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -213,6 +309,7 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 buffer_inner_sinks sg13g2_buf_4
+split_clock_fanout 8
 detailed_placement
 
 set ::clock_tree_built 1
@@ -227,13 +324,28 @@ proc lane_flop_arrival {lane_pins lane_latency} {
   }
   return [expr {$total / [llength $lane_pins] + $lane_latency}]
 }
-proc top_flop_arrival {} {
+# Mean arrival of the top's registers, of all or of those in the band or
+# the channel
+proc top_flop_arrival {{side all}} {
+  global upper_row_bottom
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
   set total 0.0
+  set count 0
   dict for {pin corners} $pins {
+    if {$side ne "all"} {
+      lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+      if {($side eq "channel") != ($y < $upper_row_bottom)} continue
+    }
     set total [expr {$total + [dict get $corners slow]}]
+    incr count
   }
-  return [expr {$total / [dict size $pins] * 1e9}]
+  return [expr {$total / $count * 1e9}]
+}
+proc band_arrival {} {
+  return [top_flop_arrival band]
+}
+proc channel_arrival {} {
+  return [top_flop_arrival channel]
 }
 
 proc bank_arrival {} {
@@ -249,7 +361,11 @@ proc bank_arrival {} {
   return [expr {$total / $count}]
 }
 
-set balance_cells [balance_leaves 0.10 4]
+# The leaves are balanced to the latest one, not to the upper quartile as in
+# the lane: the register tree spans the band and the bank channel, and its
+# leaves at the band's west end came 0.25 ns after the rest, which left a
+# top skew of 0.56 ns against the 0.6 ns across both levels.
+set balance_cells [balance_leaves 0.10 4 1.0]
 # The delay cells take their names from the leaves, and some leaves of the
 # top carry an escaped hierarchy divider and brackets, which the SPEF reader
 # refused once written back (STA-1670 on a name with an escaped underscore).
@@ -291,6 +407,23 @@ proc delay_branch {branch measure target location} {
         set best [list $cell $after]
       }
     }
+    # A cell that leaves a larger gap than none, the last one overshooting,
+    # is taken out again.
+    if {[lindex $best 1] >= abs($gap)} {
+      set output_net [[$inst findITerm X] getNet]
+      set input_net [[$inst findITerm A] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      puts [format "%s: last delay cell removed, gap %.3f ns" $branch $gap]
+      break
+    }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     estimate_parasitics -placement
     incr count
@@ -298,7 +431,8 @@ proc delay_branch {branch measure target location} {
   return $count
 }
 set target [lane_flop_arrival $lane_pins $lane_latency]
-set count [delay_branch clk_core_registers top_flop_arrival $target [list $tap_x [expr {$tap_y - 48.0}]]]
+set count [delay_branch clk_core_registers band_arrival $target [list $tap_x [expr {$tap_y - 48.0}]]]
+set channel_count [delay_branch clk_core_channel channel_arrival $target [list $tap_x [expr {$channel_y + 12.0}]]]
 set bank_count [delay_branch clk_core_banks bank_arrival $target [list $bank_x [expr {$bank_y + 12.0}]]]
 proc port_arrival {} {
   global port_sinks
@@ -309,8 +443,29 @@ proc port_arrival {} {
   return [expr {$total / [llength $port_sinks]}]
 }
 set port_count [delay_branch clk_core_ports port_arrival $target [list $port_x [expr {$port_y - 18.0}]]]
+
+# The top's ring registers, to the lanes' ring registers
+proc ring_lane_arrival {} {
+  global ring_lane_pins lane_ring_latency
+  set total 0.0
+  foreach iterm $ring_lane_pins {
+    set total [expr {$total + [pin_arrival [[$iterm getInst] getName]/clk_ring clk_ring]}]
+  }
+  return [expr {$total / [llength $ring_lane_pins] + $lane_ring_latency}]
+}
+proc ring_arrival {} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_ring]
+  set total 0.0
+  dict for {pin corners} $pins {
+    set total [expr {$total + [dict get $corners slow]}]
+  }
+  return [expr {$total / [dict size $pins] * 1e9}]
+}
+set ring_count [delay_branch clk_ring_registers ring_arrival [ring_lane_arrival] \
+  [list $ring_x [expr {$ring_sink_y + 12.0}]]]
 detailed_placement
-puts "register branch: $count delay cells, bank branch: $bank_count, port branch: $port_count"
+puts "delay cells: register branch $count, channel branch $channel_count, bank branch $bank_count,\
+  port branch $port_count, ring branch $ring_count"
 
 # Setup repair
 estimate_parasitics -placement
@@ -351,8 +506,14 @@ foreach iterm $lane_pins {
 }
 puts $report [format "clk_core  slow  lane pins %s ns, spread %.3f ns" [join [lmap time $arrivals {format %.3f $time}] " "] \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-puts $report [format "clk_core  slow  lane flops %.3f ns (pins plus %.3f ns), top flops %.3f ns, %d delay cells, banks %.3f ns, %d delay cells" \
-  [lane_flop_arrival $lane_pins $lane_latency] $lane_latency [top_flop_arrival] $count [bank_arrival] $bank_count]
+puts $report [format "clk_core  slow  lane flops %.3f ns (pins plus %.3f ns), top flops %.3f ns, band %.3f ns, %d delay cells, channel %.3f ns, %d delay cells, banks %.3f ns, %d delay cells" \
+  [lane_flop_arrival $lane_pins $lane_latency] $lane_latency [top_flop_arrival] [band_arrival] $count \
+  [channel_arrival] $channel_count [bank_arrival] $bank_count]
+set arrivals [lmap iterm $ring_lane_pins {pin_arrival [[$iterm getInst] getName]/clk_ring clk_ring}]
+puts $report [format "clk_ring  slow  lane pins %s ns, spread %.3f ns" [join [lmap time $arrivals {format %.3f $time}] " "] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+puts $report [format "clk_ring  slow  lane flops %.3f ns (pins plus %.3f ns), top flops %.3f ns, %d delay cells" \
+  [ring_lane_arrival] $lane_ring_latency [ring_arrival] $ring_count]
 set bank_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram} {

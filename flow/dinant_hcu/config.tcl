@@ -46,9 +46,15 @@ set lane_origin_x [format %.2f [expr {floor(($die_width - $row_width) / 2.0 / $s
 
 # Banks
 # Two rows of eight under the lanes, centred, pins facing a common channel.
-# The band between the lanes and the upper row holds the queue logic.
-set bank_band 249.48
-set bank_gap 20.16
+# The band between the lanes and the upper row holds the queue logic. At
+# 249.48 um the placer spread the queue's level tables over 1,200 um of it,
+# and the insertion logic's enables reached the level clock gates 0.51 ns
+# late; at 100 rows the band takes them in about half that width.
+set bank_band 378.00
+# The gaps between banks carry the vertical wires between the band and the
+# channel. With 20.16 um gaps global routing took those nets around the bank
+# rows, up to 0.56 pF each. 60.32 um gaps keep the bank pitch on the site grid.
+set bank_gap 60.32
 set bank_channel 151.20
 set macro_halo 10.08
 set macro_orientations [list hcu_lane {R0} $sram {R0 MX}]
@@ -73,6 +79,14 @@ set bank_strap_pitch 10.08
 
 # Placement
 set place_density 0.6
+
+# Post-route ECO
+# The ECO times the nets whose wires it destroys without parasitics, about
+# 1,700 on the top, the port nets among them. Its setup estimate lost 0.23
+# to 0.34 ns once they were routed (+0.026 to -0.20 ns, and +0.248 to -0.08
+# ns with a margin of 0.25 ns), so the top's ECO repairs setup to 0.45 ns
+# above zero.
+set eco_setup_margin 0.45
 
 # Scan chains
 set scan_chains {

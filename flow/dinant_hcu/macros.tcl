@@ -58,3 +58,6 @@ foreach bank $banks {
 # Rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/scripts/check_macros.tcl
+
+# Standard-cell regions of the queue logic, beside the banks
+source flow/dinant_hcu/regions.tcl

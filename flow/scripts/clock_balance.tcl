@@ -5,15 +5,16 @@
 # 1.575 ns at the slow corner), and the lane's gated record-buffer words 0.32
 # ns before the corrector registers that write them. Every leaf, a buffer or
 # clock gate that drives registers, whose registers arrive more than a
-# tolerance before the upper quartile of the leaves gets delay cells at its
-# clock input, in rounds, each cell the largest whose delay fits the gap.
+# tolerance before a quantile of the leaves (the upper quartile unless named)
+# gets delay cells at its clock input, in rounds, each cell the largest whose
+# delay fits the gap.
 
-# Arrival of clk_core at a pin at the slow corner, in ns
-proc pin_arrival {pin_name} {
+# Arrival of a clock, clk_core unless named, at a pin at the slow corner, in ns
+proc pin_arrival {pin_name {clock clk_core}} {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk_core slow] * 1e9}]
+  return [expr {[dict get $times $clock slow] * 1e9}]
 }
 
 proc leaf_arrivals {} {
@@ -46,7 +47,7 @@ proc leaf_arrivals {} {
   }
   return $leaves
 }
-proc balance_leaves {tolerance rounds} {
+proc balance_leaves {tolerance rounds {quantile 0.75}} {
   set block [ord::get_db_block]
   # Delays of the cells at the slow corner, as they came out in the branch
   # delays of the first builds
@@ -56,7 +57,7 @@ proc balance_leaves {tolerance rounds} {
     estimate_parasitics -placement
     set leaves [leaf_arrivals]
     set times [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
-    set target [lindex $times [expr {int(0.75 * ([llength $times] - 1))}]]
+    set target [lindex $times [expr {int($quantile * ([llength $times] - 1))}]]
     puts [format "leaf balance, round %d: %d leaves from %.3f to %.3f ns, target %.3f ns" \
       $round [llength $leaves] [lindex $times 0] [lindex $times end] $target]
     set changed 0

@@ -23,11 +23,12 @@ while {[llength $argv]} {
   }
 }
 
-# Budgets from the Dinant-HCU specification, Clocking, in ns
+# Budgets from the Dinant-HCU specification, Clocking, in ns. The lane-pin
+# spread is the top's share of the 0.3 ns arrival spread.
 set insertion_limit 5.1
 set skew_limit 0.6
 set spread_limit 0.3
-set lane_pin_limit 0.1
+set lane_pin_limit 0.08
 
 # Banks in the top
 set bank_count 16
