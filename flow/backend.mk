@@ -66,13 +66,22 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/5_route
 # Post-route ECO on the extracted parasitics, in four sessions: extraction,
 # repair and legal placement, guides for the changed nets, and their
 # detailed route. A routed database that needs no repair passes the second
-# session unchanged.
+# session unchanged. The repair times the nets that it buffers or reroutes
+# without parasitics, and on the top 50 slew and capacitance violations came
+# back once they were routed (run top_regions), so a database that the first
+# round changed goes through a second round, on its own extraction.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/5_eco
 	$(call stage,$*,$(OPENROAD) flow/scripts/eco_extract.tcl,5_eco_extract)
 	$(call stage,$*,$(OPENROAD) flow/eco.tcl,5_eco)
 	if [ -f $(BUILD)/$*/5_eco_placed.odb ]; then \
 	  $(call stage,$*,$(OPENROAD) flow/scripts/eco_guides.tcl,5_eco_guides) && \
-	  $(call stage,$*,$(OPENROAD) flow/eco_route.tcl,5_eco_route); \
+	  $(call stage,$*,$(OPENROAD) flow/eco_route.tcl,5_eco_route) && \
+	  $(call stage,$*,FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/scripts/eco_extract.tcl,5_eco2_extract) && \
+	  $(call stage,$*,FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/eco.tcl,5_eco2) && \
+	  if [ -f $(BUILD)/$*/5_eco_placed.odb ]; then \
+	    $(call stage,$*,$(OPENROAD) flow/scripts/eco_guides.tcl,5_eco2_guides) && \
+	    $(call stage,$*,$(OPENROAD) flow/eco_route.tcl,5_eco2_route); \
+	  fi; \
 	fi
 	cat $(BUILD)/$*/reports/5_eco_figures.txt
 

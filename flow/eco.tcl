@@ -18,6 +18,9 @@
 # its own guides, found no violation in its first pass.
 set ::clock_tree_built 1
 set stage_input 5_route.odb
+if {[info exists ::env(FLOW_ECO_INPUT)]} {
+  set stage_input $::env(FLOW_ECO_INPUT)
+}
 source flow/scripts/load.tcl
 source flow/scripts/routing.tcl
 
@@ -36,7 +39,13 @@ proc eco_figures {title} {
     [worst_slack -max] [worst_slack -min] $violations]
   close $report
 }
-file delete $out/reports/5_eco_figures.txt
+if {$stage_input eq "5_route.odb"} {
+  file delete $out/reports/5_eco_figures.txt
+} else {
+  set report [open $out/reports/5_eco_figures.txt a]
+  puts $report "second round, on $stage_input"
+  close $report
+}
 
 # Parasitics of the routed database, extracted in a session of its own
 # (flow/scripts/eco_extract.tcl), since extraction rewrites the wires
@@ -100,6 +109,60 @@ if {$clock_changes} {
 # estimates under the extracted parasitics, the resizer's incremental global
 # route stopped with GRT-0229 (an edge usage of 65535) on the lane.
 remove_fillers
+
+# Long nets
+# With the extracted parasitics on a net, repair_design takes the net as
+# repaired without a change (98 nets "repaired" with 2 buffers, and the 47
+# slew and capacitance violations still there, on the top of run
+# top_regions). Each net with a slew or capacitance violation on the
+# extraction first gets a sg13g2_buf_8: midway to its worst load for a slew
+# at a load pin, beside its driver otherwise.
+proc buffer_long_nets {} {
+  global out
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  report_check_types -max_slew -max_capacitance -violators > $out/reports/5_eco_long_nets.txt
+  set file [open $out/reports/5_eco_long_nets.txt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set targets [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set net_name [get_full_name $net]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [dict exists $targets $net_name]} continue
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    if {[get_property $pin direction] eq "input"} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    dict set targets $net_name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set count 0
+  dict for {net_name location} $targets {
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location $location \
+               -buffer_name eco_long_$count -net_name eco_long_$count} message]} {
+      puts "ECO: $net_name not buffered: $message"
+      continue
+    }
+    incr count
+  }
+  puts "ECO: $count long nets buffered"
+  return $count
+}
+buffer_long_nets
 repair_design -slew_margin 10 -cap_margin 10
 # A slew that repair leaves on the output of a cell with no larger size
 # (sg13g2_o21ai_1 driving a wire buffer on the lane) gets a buffer beside

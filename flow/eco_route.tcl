@@ -72,7 +72,13 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $violation net_name pin_name
     set net [$block findNet $net_name]
     set inst [$block findInst [file dirname $pin_name]]
-    set diode [odb::dbInst_create $block $diode_master "eco_antenna_${round}_[llength $nets]_[incr ::diode_count]"]
+    # The second ECO round finds the first round's diodes under the same
+    # names, and a taken name gives no instance.
+    set name "eco_antenna_${round}_[llength $nets]_[incr ::diode_count]"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "eco_antenna_${round}_[llength $nets]_[incr ::diode_count]"
+    }
+    set diode [odb::dbInst_create $block $diode_master $name]
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
