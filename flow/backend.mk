@@ -68,23 +68,19 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/5_route
 # detailed route. A routed database that needs no repair passes the second
 # session unchanged. The repair times the nets that it buffers or reroutes
 # without parasitics, and on the top 50 slew and capacitance violations came
-# back once they were routed (run top_regions), so a database that a round
-# changed goes through another, on its own extraction, up to three rounds.
-eco_round = $(call stage,$(1),FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/scripts/eco_extract.tcl,5_eco$(2)_extract) && \
-  $(call stage,$(1),FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/eco.tcl,5_eco$(2)) && \
-  if [ -f $(BUILD)/$(1)/5_eco_placed.odb ]; then \
-    $(call stage,$(1),$(OPENROAD) flow/scripts/eco_guides.tcl,5_eco$(2)_guides) && \
-    $(call stage,$(1),$(OPENROAD) flow/eco_route.tcl,5_eco$(2)_route); \
-  fi
+# back once they were routed (run top_regions), so a database that the first
+# round changed goes through a second round, on its own extraction.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/5_eco
 	$(call stage,$*,$(OPENROAD) flow/scripts/eco_extract.tcl,5_eco_extract)
 	$(call stage,$*,$(OPENROAD) flow/eco.tcl,5_eco)
 	if [ -f $(BUILD)/$*/5_eco_placed.odb ]; then \
 	  $(call stage,$*,$(OPENROAD) flow/scripts/eco_guides.tcl,5_eco_guides) && \
 	  $(call stage,$*,$(OPENROAD) flow/eco_route.tcl,5_eco_route) && \
-	  $(call eco_round,$*,2) && \
+	  $(call stage,$*,FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/scripts/eco_extract.tcl,5_eco2_extract) && \
+	  $(call stage,$*,FLOW_ECO_INPUT=5_eco.odb $(OPENROAD) flow/eco.tcl,5_eco2) && \
 	  if [ -f $(BUILD)/$*/5_eco_placed.odb ]; then \
-	    $(call eco_round,$*,3); \
+	    $(call stage,$*,$(OPENROAD) flow/scripts/eco_guides.tcl,5_eco2_guides) && \
+	    $(call stage,$*,$(OPENROAD) flow/eco_route.tcl,5_eco2_route); \
 	  fi; \
 	fi
 	cat $(BUILD)/$*/reports/5_eco_figures.txt
