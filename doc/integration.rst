@@ -11,12 +11,14 @@ design, its floorplan and its budgets in the Dinant-HCU specification.
 
 The lane is signed off. Its database was built in run lane_columns from the
 RTL frozen at commit c29eda7, and gave SIGNOFF PASS hcu_lane in run
-lane_signoff. The top's figures come from run top_backend, whose top was
-built on the earlier lane of run lane_closure. The top is now being rebuilt
-on the signed-off lane, and every top figure below is marked so until the
-rebuild replaces it. The unit is not signed off until the top and the flat
-checks pass. Every figure is given with the run that made it, in a Run
-column or in the text.
+lane_signoff. The top was built on that lane in run top_regions by make
+(``make top-final``, then ``make top-gds``), with its logic placed by data
+flow in three regions and a hand-placed ``clk_ring`` trunk. Its sign-off
+passes every check that finished, and the flat timing across both levels
+passes. The KLayout DRC of the full die has no verdict, because its
+latch-up deck runs for more than four hours, so the unit is not signed
+off. Every figure is given with the run that
+made it, in a Run column or in the text.
 
 Outline and pins
 ----------------
@@ -29,27 +31,26 @@ Outline and pins
      - Run
    * - die of ``dinant_hcu``
      - 5,763.36 x 2,881.68 um, origin at the lower left corner
-     - top_signoff
+     - top_regions
    * - core
      - 5,743.20 x 2,857.68 um (16,412,228 um2), from (10.08, 11.34) um
-     - top_signoff for the size. The origin is from top_backend and was not
-       measured on the rebuilt top
+     - top_regions
    * - lanes, all R0
      - 1,360.80 x 907.20 um each (run lane_signoff), lower left corners at
        x = 99.36, 1,500.48, 2,901.60 and 4,302.72 um, y = 1,942.92 um
-     - lane_signoff, and top_backend for the positions, which were not
-       measured on the rebuilt top
+     - lane_signoff, and top_regions for the positions
    * - banks
-     - two rows of eight, 236.8 x 336.46 um each, from x = 1,864.26 to
-       3,899.62 um, upper row at y = 1,356.98 um (R0), lower row at
-       y = 869.32 um (MX)
-     - top_backend. The positions were not measured on the rebuilt top
+     - two rows of eight, 236.8 x 336.46 um each, from x = 1,723.62 to
+       4,040.26 um with 60.32 um gaps, upper row at y = 1,228.46 to
+       1,564.92 um (R0), lower row at y = 740.80 to 1,077.26 um (MX)
+     - top_regions
 
 The die follows the lane's width (Dinant-HCU specification, Top outline),
 so a change of the lane outline moves every figure above except the bank
-size. The signed-off lane has the same outline as the lane of run
-lane_closure, so the same derivation gives the rebuilt top the same
-positions.
+size. The lanes and the upper bank row are 378.00 um apart, and this band
+holds most of the queue logic. The walk and the write buffer sit in the
+151.20 um bank channel between the rows, and the top's ring node sits
+under lane 0 (Dinant-HCU specification, Top placement regions).
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +67,7 @@ positions.
        ``rec_in{n}_data[j+64]`` and ``rec_out{n}_data[j+64]``, with columns 0
        to 31 on the west half of each lane, 32 to 63 on the east half and
        the handshakes and headers between them (Dinant-HCU specification,
-       Lane pins and grid). The top of run top_backend still has the
-       earlier order, inputs on the west half and outputs on the east
-       half, and its rebuild on the signed-off lane takes the new one.
+       Lane pins and grid)
    * - north
      - ``issue_valid``, ``issue_ready``, ``issue_data[15:0]``
      - Metal4
@@ -128,22 +127,26 @@ outside these figures.
      - lane_signoff
    * - top static drop, lanes as blocks
      - 1.5%
-     - 0.07% on ``VDD``, 0.07% on ``VSS``
-     - top_signoff
+     - 0.07% on ``VDD`` (0.89 mV), 0.07% on ``VSS`` (0.81 mV)
+     - top_regions
 
 Clocks
 ------
 
-Both clocks enter on the west edge. The unit owns its ``clk_core`` tree from
-the port to every flop and SRAM clock pin. ``clk_core`` runs as a
-hand-placed trunk of ``sg13g2_buf_16`` buffers to a tap at the die centre
-under the lanes, with equal branches to the four lane clock pins and one
-more buffer that feeds three branches, to the top's registers, to the banks
-and to the top's port registers. ``clk_ring`` is built by the tree builder
-and has no trunk. The Dinant-HCU specification, Clocking, gives the
-structure and the budgets. The top of run top_backend was built with one
-branch for the banks and the top's registers together, and its rebuild
-has the three branches.
+Both clocks enter on the west edge, and the unit owns both trees from the
+port to every flop and SRAM clock pin. Each clock runs as a hand-placed
+trunk of ``sg13g2_buf_16`` buffers along the lane row, ``clk_core`` to a tap
+at the die centre and ``clk_ring`` to a tap midway between the ring clock
+pins of lanes 1 and 2. From each tap, equal branches reach the clock pins of
+the four lanes. Below the ``clk_core`` tap, one more buffer feeds four
+branches of the top: the registers in the band, the registers in the bank
+channel, the 16 banks and the top's port registers. Below the ``clk_ring``
+tap, one more branch feeds the top ring node's registers. Each branch of the
+top is delayed until its mean arrival meets that of the lane registers on
+its clock, which is the mean lane pin arrival plus the lane's published
+latency. The post-route ECO balances the lane pins and the branches again on
+the extracted parasitics. The Dinant-HCU specification, Clocking, gives the
+structure and the budgets.
 
 Every port budget of the unit counts from the mean clock arrival at its
 registers, not from the clock port. The chip must therefore clock the
@@ -164,32 +167,40 @@ The same holds for ``clk_ring`` and the ring ports.
      - Run
    * - ``clk_core`` latency to add at the chip, mean arrival at the top's
        registers
-     - 3.690 ns
-     - 1.604 ns
-     - top_signoff
+     - 3.768 ns
+     - 1.626 ns
+     - top_regions
+   * - ``clk_core``, arrival at the top's port registers
+     - 3.633 to 3.686 ns
+     - 1.557 to 1.573 ns
+     - top_regions
    * - ``clk_core``, arrival at the lanes' port registers, flat
-     - 3.562 to 3.837 ns
-     - 1.584 to 1.710 ns
-     - top_signoff
+     - 3.7115 to 3.9978 ns
+     - 1.6322 to 1.7351 ns
+     - top_regions
    * - ``clk_core``, largest insertion delay, flat (limit 5.1 ns)
-     - 4.130 ns
-     - 1.839 ns
-     - top_signoff
+     - 4.2252 ns
+     - 1.8260 ns
+     - top_regions
    * - ``clk_core``, skew across both levels, flat (limit 0.6 ns)
-     - 0.407 ns
-     - 0.202 ns
-     - top_signoff
+     - 0.4104 ns
+     - 0.1949 ns
+     - top_regions
    * - ``clk_ring`` latency to add at the chip, mean arrival at the top's
        registers
-     - 3.050 ns
-     - 1.319 ns
-     - top_signoff
+     - 2.295 ns
+     - 1.025 ns
+     - top_regions
    * - ``clk_ring``, largest insertion delay, flat
-     - 3.371 ns
-     - 1.454 ns
-     - top_signoff
-   * - published lane latency, taken by the top's tree
-     - 1.711 ns
+     - 2.5475 ns
+     - 1.1447 ns
+     - top_regions
+   * - ``clk_ring``, skew across both levels, flat (limit 0.6 ns)
+     - 0.1547 ns
+     - 0.0820 ns
+     - top_regions
+   * - published lane latency, taken by the top's trees
+     - 1.711 ns on ``clk_core``, 0.681 ns on ``clk_ring``
      -
      - lane_columns
    * - lane mean arrival, lane sign-off
@@ -197,18 +208,21 @@ The same holds for ``clk_ring`` and the ring ports.
      - 0.940 ns
      - lane_signoff
 
-The published lane latency is written with the lane's timing views from
+The published lane latencies are written with the lane's timing views from
 its routed database, without the SDC's driving cell on the lane's clock
-pin, which the trunk drives in the top. The lane's sign-off figure includes
-that driver. The top of run top_backend was balanced to 1.660 ns, which was
-published from the lane's clock-tree database of run lane_closure because
-the routed lane was not ready when the top started. Its rebuild takes the
-1.711 ns of the signed-off lane, which is make's default. The flat figures
-of run top_backend come from ``make flat-timing`` on both routed levels with
-one set of nominal extracted parasitics. The skew miss lies between the
-banks' clock pins (earliest) and the walk registers (latest) and is inside
-the unit, and the rebuild gives the banks a clock branch of their own. The
-shift mode uses the same trees at 25 MHz.
+pins, which the trunks drive in the top. The lane's sign-off figure includes
+that driver. The mean arrivals at the top's registers and port registers
+are from the flow's final report, and the flat figures from ``make
+flat-timing`` on both final levels, each timed with its own slow and fast
+extraction at sign-off's capacitance scale. The flat figures are the same
+in the func and shift modes, because the shift mode uses the same trees at
+25 MHz.
+
+On the routed top, the ECO brought the four lane pins from 0.108 to
+0.038 ns apart on ``clk_core`` and from 0.090 to 0.056 ns apart on
+``clk_ring``, and the mean arrival of each branch of the top to within
+0.082 ns of its lane registers (3.753 ns on ``clk_core``, 2.349 ns on
+``clk_ring``), at the slow corner in the ECO's own session.
 
 Port timing by mode
 -------------------
@@ -346,8 +360,7 @@ no chain mixes clocks. In each group of three the first two chains are on
    * - top
      - ``scan_in[2:0]``, ``scan_out[2:0]``
      - 1,650, 1,650 and 488 flops
-     - top_backend. The lengths were not measured on the rebuilt top, whose
-       15 chains pass ``make scan-shift-flat`` (run top_signoff)
+     - top_regions
    * - lane n, n = 0 to 3
      - ``scan_in[3n+5:3n+3]``, ``scan_out[3n+5:3n+3]``
      - 2,361, 2,361 and 315 flops
@@ -364,8 +377,9 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views below into ``build/handoff`` from the
-routed levels. No hand-off folder has yet been gathered from the
-signed-off lane, whose views lie in the lane's build folder.
+final databases of both levels, with a manifest that lists every file and
+what made it. It was run on the top of run top_regions: 25 files, each
+check of the hand-off passing.
 
 .. list-table::
    :header-rows: 1
@@ -380,28 +394,36 @@ signed-off lane, whose views lie in the lane's build folder.
      - lane_columns
    * - GDS
      - top
-     - built, with the layouts of the banks, and passes LVS with the lane and
-       the banks as black boxes. Its DRC gave no verdict.
-     - top_signoff
+     - built by ``make top-gds``, with the layouts of the banks and of the
+       lane. LVS matches; the DRC has no verdict (run top_regions).
+     - top_regions
    * - LEF abstract
      - lane
-     - built from the signed-off lane. The top has no abstract.
+     - built from the signed-off lane
      - lane_columns
+   * - LEF abstract
+     - top
+     - written by ``make handoff`` from the final database
+     - top_regions
    * - Liberty, slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical
        (1.2 V, 25 C)
      - lane
-     - built from the signed-off lane's routed database. The top of run
-       top_backend used views from the lane's clock-tree database of run
-       lane_closure. The top has no Liberty view.
+     - built from the signed-off lane's routed database
      - lane_columns
+   * - Liberty, the same corners
+     - top
+     - written by ``make handoff`` with the lane's delivered models, one
+       session a corner
+     - top_regions
    * - netlist
      - lane
      - final netlist of the signed-off lane
      - lane_columns
    * - netlist
      - top
-     - final netlist, with the lanes as instances of ``hcu_lane``
-     - top_signoff
+     - final netlist, with the lanes as instances of ``hcu_lane``, and the flat
+       netlist that ``make handoff`` writes and links in OpenSTA
+     - top_regions
    * - SPEF
      - lane
      - one at nominal RC and one for each of the slow and fast corners,
@@ -410,23 +432,30 @@ signed-off lane, whose views lie in the lane's build folder.
    * - SPEF
      - top
      - one at nominal RC and one for each of the slow and fast corners,
-       checked against sign-off's capacitance scale
-     - top_signoff
+       with sign-off's capacitance scale, which ``make flat-timing``
+       checked
+     - top_regions
    * - SDC, func and shift modes
      - lane and top
-     - ``constraints/``
+     - one standalone file for each level and mode, written by ``make
+       handoff`` from the final database with the mean clock arrivals as
+       slow-corner figures, and read back in a fresh OpenSTA session, where
+       it must read without a message, constrain every port and give the
+       writing session's slacks. The figures hold at the slow corner only.
+       The committed SDCs in ``constraints/`` count from the mean arrival at
+       every corner but need the sign-off command's helper.
      -
    * - published lane clock latency
      - lane
-     - ``hcu_lane_latency.txt`` beside the lane's views, 1.711 ns from the
-       routed database
+     - ``hcu_lane_latency.txt`` beside the lane's views, 1.711 ns on
+       ``clk_core`` and 0.681 ns on ``clk_ring``, from the routed database
      - lane_columns
    * - partition budgets
      - lane
-     - ``doc/partition_budgets.csv``, from the Dinant-HCU specification,
-       Partition budgets
-     - lane_signoff, lane_columns, top_backend. The top's figures in it were
-       not measured on the rebuilt top
+     - ``doc/partition_budgets.csv``, the table of the Dinant-HCU
+       specification, Partition budgets, generated by ``make budgets`` from
+       the reports of the sign-off runs and flat timing
+     - lane_signoff, lane_columns, top_regions
    * - run records
      - both
      - ``runs/``
@@ -435,11 +464,23 @@ signed-off lane, whose views lie in the lane's build folder.
 What was checked
 ----------------
 
-Each level was judged by one whole run of the sign-off command on its
-routed database. The lane passes. The top was rebuilt on the views of the
-signed-off lane's final database and judged in run top_signoff. It misses
-setup, and its DRC had not finished when that run was recorded, so it gave
-no verdict.
+Each level is judged by one whole run of the sign-off command on its
+routed database. The lane passes. The top's sign-off run on the final
+database of run top_regions passed every check that finished; its KLayout
+DRC was still running when the run was stopped, so the run gave no
+verdict.
+
+The flow's final report on the top of run top_regions, with sign-off's
+capacitance scale, gives a worst ``clk_core`` slack of +0.33 ns for setup at
+the slow corner and +0.03 ns for hold at the fast corner. Before the
+post-route ECO the extracted setup slack was -1.628 ns, with 70 electrical
+violations. The ECO's two rounds left one item in the flow's report, a
+buffer that drives 9 loads against the kit's 8, which sign-off does not
+count, and sign-off's electrical check passes. The earlier
+top of run top_signoff, with the same die and pins but its queue logic in
+one cluster at the west edge, missed setup by 0.2493 ns on the walk to
+write-buffer paths in sign-off, which led to the placement regions of run
+top_regions.
 
 .. list-table::
    :header-rows: 1
@@ -459,16 +500,15 @@ no verdict.
        record (record wrote the run's figures to ``runs/signoff.csv``).
      - lane_signoff
    * - ``dinant_hcu``
-     - lock, design, size, structure, equiv, crossings, parasitics,
-       electrical, antenna, bench, corners, placement, rtl, grid, coverage,
-       gatesim, clocks, constrained, exceptions, sdc, power, macros, routing,
-       ir, mutants, lvs (26). IR drop 0.07% on ``VDD`` and on ``VSS``, LVS
-       match with the lane and the banks as black boxes.
-     - slack (setup -0.2493 ns on 5 of 8,862 endpoints, from the walk's
-       ``hop2_select`` registers to the write buffer's counters, while hold
-       passes), drc (two of the six extra decks still running after 80
-       minutes, no verdict)
-     - top_signoff
+     - lock, design, size, structure, equiv, crossings, placement, rtl,
+       bench, coverage, antenna, grid, gatesim, parasitics, electrical,
+       slack, corners, macros, power, clocks, constrained, exceptions,
+       routing, sdc, ir, mutants, lvs (27). Slack 36 of 36 items,
+       electrical 19 of 19, IR drop 0.07% on each rail, mutants 30 of 30
+       and 20 of 20, LVS match with the lanes and banks as black boxes.
+     - drc, no verdict: its latch-up deck runs for more than four hours on
+       one core. Not applicable: rebuilt, frozen.
+     - top_regions
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -478,18 +518,20 @@ The project's own checks cover what the sign-off command does not measure.
    * - Check
      - Result
      - Run
-   * - flat timing, both routed levels (``make flat-timing``)
-     - fails: setup -0.2493 ns at the slow corner on the top's walk paths,
-       ``clk_ring`` skew 0.704 ns, ``clk_ring`` lane pins 0.165 ns. Passes:
-       hold +0.0323 ns at the fast corner, ``clk_core`` insertion 4.130 ns,
-       skew 0.407 ns, lane pins 0.067 ns, port-register spread 0.275 ns.
-       Both levels are the final ones, with each level's own slow and fast
-       extraction.
-     - top_signoff
+   * - flat timing, both final levels (``make flat-timing``)
+     - passes (FLAT TIMING PASS). Setup +0.1387 ns at the slow corner in
+       func and hold +0.0327 ns at the fast corner. At the slow corner
+       ``clk_core`` has an insertion delay of 4.2252 ns (limit 5.1 ns),
+       skew 0.4104 ns (0.6 ns), lane pins 0.0344 ns apart (0.08 ns) and a
+       port-register spread of 0.2863 ns (0.3 ns). The same figures for
+       ``clk_ring`` are 2.5475, 0.1547, 0.0599 and 0.0525 ns. Each level is
+       timed with its own slow and fast extraction.
+     - top_regions
    * - hold buffers (``make hold-share``)
-     - 0.75% of standard-cell area flat, limit 10%. The top's own share
-       in the flow's final report is 0.91%.
-     - top_signoff
+     - passes, 0.64% of standard-cell area flat (limit 10%). The top's own
+       share in the flow's final report is 0.83% (3,968 of 478,586 um2 of
+       standard cells).
+     - top_regions
    * - hold buffers in the lane
      - 0.52% of standard-cell area in the flow's final report. ``make
        hold-share-lane`` last ran on the lane of run lane_closure (0.43%).
@@ -498,15 +540,15 @@ The project's own checks cover what the sign-off command does not measure.
      - the three chains of the signed-off lane shift their traced length
      - lane_columns
    * - scan shift through every chain (``make scan-shift-flat``)
-     - all 15 chains of the unit shift their traced length
-     - top_signoff
+     - the 15 chains of the unit shift their traced length
+     - top_regions
    * - lane utilization
      - 62.4% in the lane's sign-off, against 62%. ``make lane-utilization``
        last ran on the lane of run lane_closure (61.6%).
      - lane_signoff
    * - channels between lanes (``make lane-channels``)
-     - 40.32 um against 50 um
-     - top_signoff
+     - 40.32 um against 50 um (LANE CHANNELS PASS)
+     - top_regions
    * - four-state reset check in Icarus (``scripts/xcheck/run.py``)
      - no control output unknown after reset, at both levels
      - CI step, no run record
@@ -514,8 +556,7 @@ The project's own checks cover what the sign-off command does not measure.
      - no error, every cover hit
      - no run record, see the Dinant-HCU specification, Verification
 
-Not checked in this release: the top and the flat checks on the signed-off
-lane, which wait for the top's rebuild, the top's DRC to the end, ``make
-hold-share-lane`` and ``make lane-utilization`` on the signed-off lane, and
-a scan capture mode, since only the func and shift modes are constrained.
-Every open miss stands in ``signoff/pending``.
+Not checked on the top of run top_regions: the KLayout DRC, which had no
+verdict when its sign-off run was stopped. Not checked on this top: ``make hold-share-lane`` and ``make lane-utilization`` on
+the signed-off lane, and a scan capture mode, since only the func and shift
+modes are constrained.

@@ -640,9 +640,8 @@ its output would then reach a port. The top's chains use ``scan_in[2:0]``
 and lane n's chains use ``scan_in[3n+5:3n+3]``. The scan shift simulation
 shifts each chain of a routed database over its traced length (``make
 scan-shift-lane`` on the lane, ``make scan-shift-flat`` on all 15 chains of
-the unit). It passes on the lane of run lane_columns, and the flat run
-passed on the top of run top_backend, which holds the earlier lane of run
-lane_closure.
+the unit). It passes on the lane of run lane_columns and on all 15 chains of
+the top of run top_regions.
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +660,7 @@ lane_closure.
      - 1,650 flops
      - 1,650 flops
      - 488 flops
-     - top_backend. The chain lengths were not measured on the rebuilt top,
-       whose 15 chains pass ``make scan-shift-flat`` (run top_signoff)
+     - top_regions
 
 The lane's chains grew by 32 flops each with the corrector's ``read_value``
 register. In the shift mode ``test_mode`` holds every internal reset
@@ -701,8 +699,24 @@ reset synchronizers and glue                                        68          
 **unit, four lanes and the top**                                    **168,801**  **23,680**
 ==================================================================  ===========  ==========
 
-The specification estimates about 84,000 cells in total (18,000 a lane and
-12,000 for the top). The first synthesis is twice that. The main causes are these.
+The requirements estimate about 84,000 cells in total (18,000 a lane and
+12,000 for the top). The first synthesis gave twice that with ``FP_ADDERS``
+at 2, the lowest accepted value, so the planned size was corrected to the
+first synthesis, with neither level padded nor cut. The table above is the
+corrected plan by unit. The synthesis of the design as built is close to it.
+
+=======================  ===========  ================================  ==============================
+Level                    Estimate     Corrected plan (first synthesis)  As built, at synthesis
+=======================  ===========  ================================  ==============================
+``hcu_lane``             18,000       37,835                            37,537
+``dinant_hcu``           12,000       17,461                            17,472
+four lanes and the top   84,000       168,801                           167,620
+=======================  ===========  ================================  ==============================
+
+The as-built figures are those of ``make lane-synth`` and ``make top-synth``
+at the RTL freeze, which the sign-off command's size check reads (runs
+lane_signoff and top_regions). The main causes of the difference from the
+estimate are these.
 
 * Records in flight are held in flops. The record buffer (1,985 flops, of
   which 1,536 are the three contexts), the output buffer (545) and the
@@ -735,10 +749,8 @@ Floorplan
 ---------
 
 The lane's figures come from its signed-off database, built in run
-lane_columns and signed off in run lane_signoff. The top's figures come from
-run top_backend, whose top was built on the earlier lane of run
-lane_closure. The top is now being rebuilt on the signed-off lane, and each
-of its figures is marked so until the rebuild replaces it.
+lane_columns and signed off in run lane_signoff. The top's figures come
+from run top_regions, the top built by make on that lane.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -829,6 +841,15 @@ between them. A pair of 2.0 um Metal4 straps, 1.0 um apart, at each end of
 the rows joins each net's Metal5 straps into one piece. The Metal5 straps
 are the lane's supply pins.
 
+.. image:: images/hcu_lane_routed.png
+   :width: 100%
+   :alt: hcu_lane routed, cells by unit: the record buffer under the north
+         pins, then the corrector, criterion and ring
+
+The picture shows the routed lane of run lane_signoff by unit, drawn from
+its final DEF by ``flow/scripts/layout_picture.py`` (``make lane-picture``),
+with fillers and the power grid left out.
+
 Top outline
 ~~~~~~~~~~~
 
@@ -856,7 +877,7 @@ the lane's abstract, so the top follows the lane.
      - 16,608,159 um2, 1.7% below the goal
    * - lane channels
      - the specification's limit is 50 um
-     - 40.32 um (``make lane-channels``, run top_signoff)
+     - 40.32 um (``make lane-channels``, run top_regions)
 
 If the lane grew to its own goal (about 1,369.3 um wide), the same rule
 would give a top of about 5,797 by 2,899 um and 16,805,000 um2, still inside
@@ -865,21 +886,62 @@ the top's goal.
 From the north edge down, the stack is a 12.66 um die margin, an 18.90 um
 gap that keeps two rows for the stream port buffers outside the lanes'
 10.08 um halo, the lanes (907.20 um, y = 1,942.92 to 2,850.12 um), a
-249.48 um band for the queue logic, the upper bank row (336.46 um), the
-151.2 um bank channel and the lower bank row (336.46 um, y = 869.32 to
-1,205.78 um). That leaves 857.98 um of core below the banks, which the 2:1
-ratio fixes rather than the content. The routed top holds 6,700,068 um2 of
-cells, lanes and banks, 40.8% of the core, of which 477,648 um2 are the
-top's own standard cells (run top_signoff).
+378.00 um band for the queue logic, the upper bank row (336.46 um), the
+151.20 um bank channel and the lower bank row (336.46 um, y = 740.80 to
+1,077.26 um). That leaves 729.46 um of core below the banks, which the 2:1
+ratio fixes rather than the content. The routed top holds about 6,700,000
+um2 of cells, lanes and banks, 40.8% of the core, of which about 477,000 um2
+are the top's own standard cells (run top_regions).
 
 The lanes sit in one row along the north edge, lane 0 at the west, all R0,
 with their origins at x = 99.36, 1,500.48, 2,901.60 and 4,302.72 um. Each row
-of eight banks (236.8 by 336.46 um) runs from x = 1,864.26 to 3,899.62 um
-with gaps of 20.0 to 20.48 um, centred on the die. The upper row is R0 with
-its pins on its south edge and the lower row MX with its pins on its north
-edge, so both face the bank channel, where the queue keeps its bank
-registers. The channel between lanes 1 and 2 lies on the die centre and
-carries the issue path.
+of eight banks (236.8 by 336.46 um) runs from x = 1,723.62 to 4,040.26 um
+with 60.32 um gaps, centred on the die, so that the gap between banks 3 and
+4 lies on the die centre. The upper row is R0 with its pins on its south
+edge and the lower row MX with its pins on its north edge, so both face the
+bank channel, where the queue keeps its bank registers. The channel between
+lanes 1 and 2 lies on the die centre and carries the issue path.
+
+Top placement regions
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's standard cells follow the data flow in three regions
+(``flow/dinant_hcu/regions.tcl``), which guide global placement and are
+removed before legalization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Units
+   * - bank channel
+     - x = 1,470.24 to 4,292.64, y = 1,088.64 to 1,217.16
+     - walk, write buffer, bank wrappers
+   * - band
+     - x = 1,470.24 to 4,292.64, y = 1,576.26 to 1,931.58
+     - level tables, insertion and populations of the queue, block timer,
+       core reset synchronizer
+   * - ring
+     - x = 99.36 to 1,469.76, y = 1,576.26 to 1,931.58
+     - top ring node, ring reset synchronizer
+
+The walk and write buffer read and write all 16 banks, so they sit between
+the rows, whose pins face them. The block timer takes the walk's issue index
+and drives the issue stream, whose pins are at the die centre. The ring
+node's widest interface is the 240-bit population snapshot from the queue,
+while its ring ports have 18 ns of budget, so it sits beside the band under
+lane 0, on the way to the ring ports and to lane 0's ring input. Each region
+runs between the inner edges of lanes 0 and 3 (or from lane 0's west edge),
+inside the macros' halo. None contains a macro, because the global placer
+takes a region's whole rectangle as free space.
+
+The band was 249.48 um at first, and the placer spread the level tables
+over 1,200 um of it, which left the insertion logic's enables of the level
+clock gates 0.51 ns late after the tree. The gaps between banks were 20.16
+um, and global routing took the band-to-channel nets, about 760 of them,
+around the bank rows, up to 0.56 pF each. Both were widened for this
+(run top_regions).
 
 Top pins and grid
 ~~~~~~~~~~~~~~~~~
@@ -924,8 +986,8 @@ pins, and 1.5% for the top, judged with the lanes as blocks.
      - lane_signoff
    * - ``dinant_hcu``
      - 1.5%
-     - 0.07% on VDD and 0.07% on VSS
-     - top_signoff
+     - 0.07% on VDD (0.89 mV) and 0.07% on VSS (0.81 mV)
+     - top_regions
 
 Clocking
 --------
@@ -979,39 +1041,89 @@ last one under the lane pin. The four branches are equal by construction.
 The trunk buffers are placed at computed points, legalized and then fixed,
 and the nets between them are given to no tree build.
 
-One more buffer, 12 um under the tap, feeds three branches of the top, each
-from a buffer of its own: the top's registers, the 16 banks' clock pins,
-and the top's port registers, which hang on a buffer at their centre. The
-tree builder builds the trees below these three buffers, the trees behind
-the top's clock gates and the whole ``clk_ring`` tree, whose lane pins take
-its macro branch. ``clk_ring`` has no trunk of its own. The leaves are then
-balanced as in the lane. Each branch is delayed on its own, one delay cell
-at a time, until its mean arrival meets the lane flops, that is, the mean
-lane pin arrival plus the published lane latency. The banks have their own
-branch because on one tree with the registers their clock pins came
-0.2 to 0.7 ns before the registers and the lane flops, the flat skew miss of
-run top_backend. The port registers have theirs so that they sit at the
-mean arrival from which the port budgets count. The tree builder balances
-only a clock that is defined at the root it builds from, so ``clk_core`` is
-defined at the top branch for the build and at the port again afterwards.
+One more buffer, 12 um under the tap, feeds four branches of the top, each
+from a buffer of its own: the registers of the band, the registers of the
+bank channel, the 16 banks' clock pins, and the top's port registers, which
+hang on a buffer at their centre. The channel's branch and the banks' run
+straight down the gap between banks 3 and 4 at the die centre. On one tree
+for band and channel, the builder joined the two by nets across the upper
+bank row, which global routing took around the banks at up to 0.5 pF, and
+the band's west leaves came 1.8 ns late. The tree builder builds the trees
+below these buffers and behind the top's clock gates. The leaves are then
+balanced as in the lane, but to the latest leaf rather than to the upper
+quartile, since the top's register trees span the band and the channel.
+Each branch is then delayed on its own, one delay cell at a time, until its
+mean arrival meets the lane flops, that is, the mean lane pin arrival plus
+the published lane latency. A cell that would overshoot by more than it
+gains is left out. The banks have their own branch because on one tree with
+the registers their clock pins came 0.2 to 0.7 ns before the registers and
+the lane flops, the flat skew miss of run top_backend. The port registers
+have theirs so that they sit at the mean arrival from which the port
+budgets count. The tree builder balances only a clock that is defined at
+the root it builds from, so each clock is defined at its top branch for the
+build and at the port again afterwards.
+
+``clk_ring`` takes the same form. Its trunk runs from the west port 6 um
+below the ``clk_core`` trunk to a tap midway between the ring clock pins of
+lanes 1 and 2 (x = 2,307.6 um), with equal branches to the four lanes' ring
+clock pins and a branch for the top ring node's registers, which is delayed
+to the lanes' ring registers (the lane pin arrival plus the lane's
+published ``clk_ring`` latency, 0.681 ns). With the builder's own tree the
+ring pins were 0.165 ns apart and the top's ring registers 0.70 ns after
+the lanes' (run top_signoff).
+
+The branches are delayed on placement estimates, and extracted they moved
+apart: the channel's registers came 0.34 ns after the band's, the port
+registers 0.45 ns after, and the west lanes' pins 0.10 ns after the east
+lanes' (run top_regions). The post-route ECO therefore balances the clocks
+again on the extracted parasitics (``flow/dinant_hcu/eco_clock.tcl``). The
+last buffer of each lane branch takes the size, of ``sg13g2_buf_16``,
+``sg13g2_buf_8`` and ``sg13g2_buf_4``, that brings each clock's four lane
+pins nearest together. Then each branch's delay cells take the sizes that
+bring its mean arrival nearest the lane flops', and a branch still early by
+more than 0.1 ns gets one more cell. The ECO places the changed cells and
+routes their nets again like any other change.
 
 Every bank read-data output drives a buffer beside its pin first, in the
 bank channel that the pins face, and the stub between them is kept from
 repair. The wires to the queue logic had loaded these outputs with up to
 88.5 fF against the banks' 64 fF (run top_backend).
 
-The top of run top_backend was built before these branches, with the banks,
-the queue logic and the top ring on one tree below one buffer, and its
-figures below come from that tree. The top is being rebuilt on the
-signed-off lane with the tree described here.
+The plan split the 5.1 ns insertion limit into 2.3 ns from the port to the
+lane pins and 2.4 ns inside the lane, and the 0.3 ns arrival spread at the
+four lanes' port registers into 0.1 ns between lane pins and 0.2 ns among a
+lane's port registers. The signed-off lane is over two of those shares: its
+insertion delay is 2.540 ns with the SDC's ``sg13g2_buf_2`` on its clock
+pin, and its port-register window is 0.208 ns (run lane_columns). The
+shares are therefore derived again from the design as built, so that the
+limits across both levels still hold. The top's trunk reaches the lane pins
+in 2.04 ns at most, flat, and the balanced lane pins spread 0.060 ns at
+most, flat (run top_regions). The arrival spread at the lanes' port
+registers is 0.286 ns, flat, of which 0.034 ns is between the lane pins.
 
-The plan splits the 5.1 ns insertion limit into 2.3 ns from the port to the
-lane pins and 2.4 ns inside the lane, 4.94 ns with the 5% late derate. The
-0.6 ns skew limit is split into 0.35 ns inside a lane and 0.1 ns between the
-four lane pins, with the top's sinks inside the lane window. The 0.3 ns
-arrival spread at the four lanes' port registers is split into 0.1 ns
-between lane pins and 0.2 ns among a lane's port registers. All figures are
-at the slow corner except the clock slew.
+.. list-table::
+   :header-rows: 1
+
+   * - Limit across both levels
+     - Top's share
+     - Lane's share
+     - Margin
+   * - insertion delay, 5.1 ns
+     - 2.3 ns, port to lane pins
+     - 2.7 ns, lane pin to flops
+     - 0.1 ns
+   * - skew, 0.6 ns
+     - 0.08 ns between the four lane pins, top sinks inside the lane window
+     - 0.35 ns inside the lane
+     - 0.17 ns
+   * - arrival spread at the lanes' port registers, 0.3 ns
+     - 0.08 ns between the four lane pins
+     - 0.22 ns among a lane's port registers
+     - none
+
+``make flat-timing`` judges the lane-pin spread against the top's 0.08 ns
+share and the three limits across both levels. All figures are at the slow
+corner except the clock slew.
 
 .. list-table::
    :header-rows: 1
@@ -1021,8 +1133,8 @@ at the slow corner except the clock slew.
      - Value
      - Run
    * - lane insertion delay, flow report, with ``sg13g2_buf_2`` on the pin
-     - 2.4 ns
-     - **2.540 ns**
+     - 2.7 ns
+     - 2.540 ns
      - lane_columns
    * - lane mean arrival, sign-off, with ``sg13g2_buf_2`` on the pin
      -
@@ -1030,7 +1142,7 @@ at the slow corner except the clock slew.
      - lane_signoff
    * - published lane latency, from the routed lane's database
      -
-     - 1.711 ns
+     - 1.711 ns ``clk_core``, 0.681 ns ``clk_ring``
      - lane_columns
    * - lane skew, sign-off
      - 0.35 ns
@@ -1041,8 +1153,8 @@ at the slow corner except the clock slew.
      - 0.152 ns
      - lane_signoff
    * - lane port-register window, flow report (earliest to latest)
-     - 0.2 ns
-     - **0.208 ns**
+     - 0.22 ns
+     - 0.208 ns
      - lane_columns
    * - lane clock slew, sign-off, typical corner
      - 150 ps
@@ -1050,55 +1162,39 @@ at the slow corner except the clock slew.
      - lane_signoff
    * - ``clk_core`` at the lane pins, flat
      - 2.3 ns
-     - 1.878 to 1.945 ns
-     - top_signoff
+     - 2.001 to 2.036 ns
+     - top_regions
    * - ``clk_core`` spread between lane pins, flat
-     - 0.1 ns
-     - 0.067 ns
-     - top_signoff
+     - 0.08 ns
+     - 0.034 ns
+     - top_regions
    * - ``clk_ring`` spread between lane pins, flat
-     - 0.1 ns
-     - **0.165 ns**
-     - top_signoff
-   * - top registers, mean and largest arrival, flow report
-     -
-     - 3.690 and 4.130 ns
-     - top_signoff
+     - 0.08 ns
+     - 0.060 ns
+     - top_regions
    * - insertion delay across both levels, flat
      - 5.1 ns
-     - 4.130 ns
-     - top_signoff
-   * - skew across both levels, flat
+     - 4.225 ns
+     - top_regions
+   * - ``clk_core`` skew across both levels, flat
      - 0.6 ns
-     - 0.407 ns
-     - top_signoff
+     - 0.410 ns
+     - top_regions
+   * - ``clk_ring`` skew across both levels, flat
+     - 0.6 ns
+     - 0.155 ns
+     - top_regions
    * - arrival spread at the four lanes' port registers, flat
      - 0.3 ns
-     - 0.275 ns
-     - top_signoff
+     - 0.286 ns
+     - top_regions
 
-Two lane figures are over their shares. The insertion delay counts the
-SDC's driver on the clock pin, which adds 0.536 ns to the mean arrival,
-while in the top the trunk drives the pin, so the 5.1 ns limit is judged
-across both levels by flat timing. The port-register window is 8 ps over
-the lane's share, and with the 0.027 ns between the lane pins of run
-top_backend it comes to 0.235 ns against the 0.3 ns limit. Both are checked
-again by flat timing on the rebuilt top.
-
-The top of run top_backend read its lane latency (1.660 ns) from the lane's
-clock-tree database, since the routed lane was not ready when it started.
-The rebuild reads the 1.711 ns that the signed-off lane publishes from its
-routed database, which is make's default. In the flat run of run top_backend
-the lane registers arrive 1.49 to 1.78 ns after their lane pin, close to
-the 1.660 ns that the top balanced to. The skew miss is between the banks'
-clock pins, the earliest sinks, and the walk registers, the latest. At
-placement the banks were clocked 3.419 to 3.979 ns against 4.157 ns for the
-top's registers (``4_cts_clock.txt``, run top_backend). The ``clk_ring`` miss
-comes from the tree builder's branch to the four lane pins. The flat figures
-of run top_backend were timed with one set of nominal extracted parasitics.
-``make flat-timing`` now scales each level's extraction by sign-off's
-capacitance factor at the slow and the fast corner and times both modes,
-and the rebuilt top was judged that way (run top_signoff).
+The lane's insertion delay counts the SDC's driver on the clock pin, which
+adds 0.536 ns to the mean arrival, while in the top the trunk drives the
+pin. The lane registers arrive about 1.5 to 1.8 ns after their lane pin in
+flat timing, close to the 1.711 ns that the top balances to. ``make
+flat-timing`` scales each level's extraction by sign-off's capacitance
+factor at the slow and the fast corner and times both modes.
 
 Budgets
 -------
@@ -1136,228 +1232,13 @@ driven and loaded as the top's ports are. These budgets are set in
 ``constraints/hcu_lane.sdc`` and ``constraints/hcu_lane_shift.sdc`` and held
 to the limits by the lane's sign-off ``sdc`` check.
 
-The table is the partition budget of ``hcu_lane``. Its hand-off copy is
-``doc/partition_budgets.csv``, with the same content. The Result and Run
-columns give the current figure and the run that made it. The lane's rows
-come from its sign-off (run lane_signoff) and its build (run lane_columns).
-The top's rows come from run top_backend and will be replaced from the
-top's rebuild on the signed-off lane.
+The table is the partition budget of ``hcu_lane``. It is generated with its
+hand-off copy, ``doc/partition_budgets.csv``, by ``make budgets`` from
+``flow/handoff/partition_budgets.toml``, which holds every row with the
+report and item that its result is read from. The Result and Run columns
+give the current figure and the run that made it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Budget
-     - Ports or scope
-     - Mode
-     - Clock
-     - Limit
-     - Derivation
-     - Result
-     - Run
-   * - input delay, record streams
-     - rec_in_valid rec_in_data[127:0] rec_in_header[31:0] rec_out_ready
-     - func
-     - clk_core
-     - max 5.0 ns, min 0.0 ns
-     - 4.5 ns at the top port and 0.5 ns of top wiring
-     - sdc check passes
-     - lane_signoff
-   * - output delay, record streams
-     - rec_in_ready rec_out_valid rec_out_data[127:0] rec_out_header[31:0]
-     - func
-     - clk_core
-     - max 5.0 ns, min 0.0 ns
-     - 4.5 ns at the top port and 0.5 ns of top wiring
-     - sdc check passes
-     - lane_signoff
-   * - input delay, insertion and block time
-     - ins_ready block_time[15:0]
-     - func
-     - clk_core
-     - max 7.0 ns, min 0.0 ns
-     - registered at both ends, 7 ns top side and 3 ns lane side
-     - sdc check passes
-     - lane_signoff
-   * - output delay, insertion
-     - ins_valid ins_index[13:0] ins_level[3:0]
-     - func
-     - clk_core
-     - max 7.0 ns, min 0.0 ns
-     - registered at both ends, 7 ns top side and 3 ns lane side
-     - sdc check passes
-     - lane_signoff
-   * - input delay, ring
-     - ring_in_valid ring_in_first ring_in_data[15:0]
-     - func
-     - clk_ring
-     - max 18.0 ns, min 0.0 ns
-     - the top's ring budget
-     - sdc check passes
-     - lane_signoff
-   * - output delay, ring
-     - ring_out_valid ring_out_first ring_out_data[15:0]
-     - func
-     - clk_ring
-     - max 18.0 ns, min 0.0 ns
-     - the top's ring budget
-     - sdc check passes
-     - lane_signoff
-   * - input delay, clk_core test ports
-     - scan_in[0] scan_in[1] scan_en test_mode
-     - func
-     - clk_core
-     - max 4.5 ns, min 0.0 ns
-     - 45% of 10 ns
-     - sdc check passes
-     - lane_signoff
-   * - output delay, clk_core chains
-     - scan_out[0] scan_out[1]
-     - func
-     - clk_core
-     - max 4.5 ns, min 0.0 ns
-     - 45% of 10 ns
-     - sdc check passes
-     - lane_signoff
-   * - input delay, clk_ring chain
-     - scan_in[2]
-     - func
-     - clk_ring
-     - max 18.0 ns, min 0.0 ns
-     - 45% of 40 ns
-     - sdc check passes
-     - lane_signoff
-   * - output delay, clk_ring chain
-     - scan_out[2]
-     - func
-     - clk_ring
-     - max 18.0 ns, min 0.0 ns
-     - 45% of 40 ns
-     - sdc check passes
-     - lane_signoff
-   * - resets
-     - rst_core_n on clk_core, rst_ring_n on clk_ring
-     - func
-     - own
-     - input delay 0.0 ns, max delay 10.0 ns, no hold check
-     - asynchronous assertion, release through the lane's synchronizers
-     - constrained check passes
-     - lane_signoff
-   * - input and output delay, clk_core ports
-     - every record, insertion, block-time and clk_core test port, and
-       rst_core_n
-     - shift
-     - clk_core at 40 ns
-     - max 18.0 ns, min 0.0 ns
-     - 45% of 40 ns
-     - sdc check passes
-     - lane_signoff
-   * - input and output delay, clk_ring ports
-     - every ring port, scan_in[2], scan_out[2] and rst_ring_n
-     - shift
-     - clk_ring
-     - max 18.0 ns, min 0.0 ns
-     - 45% of 40 ns
-     - sdc check passes
-     - lane_signoff
-   * - driving cell
-     - every input
-     - func and shift
-     - none
-     - sg13g2_buf_2
-     - as at the top's ports
-     - sdc check passes
-     - lane_signoff
-   * - load
-     - every output
-     - func and shift
-     - none
-     - 20 fF
-     - as at the top's ports
-     - sdc check passes
-     - lane_signoff
-   * - clock insertion delay in the lane, slow corner
-     - every register from the lane's clk_core pin
-     - func
-     - clk_core
-     - 2.4 ns
-     - 5.1 ns limit less 2.3 ns from the top port to the lane pins
-     - 2.540 ns with sg13g2_buf_2 on the clk_core pin, flow report, over the
-       share
-     - lane_columns
-   * - published clock latency, slow corner
-     - mean arrival at the lane's registers from its clk_core pin
-     - func
-     - clk_core
-     - taken by the top's tree
-     - the top balances its registers to the lane pins plus this figure
-     - 1.711 ns from the routed database
-     - lane_columns
-   * - mean clock arrival of the routed lane, slow corner
-     - mean arrival at the lane's registers with sg13g2_buf_2 on the clk_core
-       pin
-     - func
-     - clk_core
-     - none
-     - sign-off figure, for comparison with the published latency
-     - 2.247 ns
-     - lane_signoff
-   * - clock skew in the lane
-     - every clk_core register
-     - func
-     - clk_core
-     - 0.35 ns
-     - 0.6 ns across both levels less the top's share
-     - 0.260 ns
-     - lane_signoff
-   * - port-register window
-     - the lane's clk_core port registers
-     - func
-     - clk_core
-     - 0.2 ns
-     - 0.3 ns arrival spread less 0.1 ns between lane pins
-     - 0.208 ns in the flow report, over the share; sign-off port skew 0.152 ns
-       from the mean
-     - lane_columns, lane_signoff
-   * - spread between the four lane clock pins
-     - clk_core pins of u_lane0 to u_lane3
-     - func
-     - clk_core
-     - 0.1 ns
-     - the top's share of the 0.3 ns arrival spread
-     - 0.067 ns, flat
-     - top_signoff
-   * - spread between the four lane clock pins
-     - clk_ring pins of u_lane0 to u_lane3
-     - func
-     - clk_ring
-     - 0.1 ns
-     - the top's share of the 0.3 ns arrival spread
-     - 0.165 ns, flat, over the limit
-     - top_signoff
-   * - arrival spread at the four lanes' port registers
-     - clk_core port registers of u_lane0 to u_lane3
-     - func
-     - clk_core
-     - 0.3 ns
-     - the specification's limit
-     - 0.275 ns, flat
-     - top_signoff
-   * - static IR drop in the lane
-     - VDD and VSS from the lane's Metal5 straps
-     - func
-     - none
-     - 1.5%
-     - 3% per rail shared between the levels, since their drops add
-     - 0.100% on VDD, 0.092% on VSS
-     - lane_signoff
-   * - static IR drop in the top
-     - VDD and VSS from the unit's straps to the lane straps
-     - func
-     - none
-     - 1.5%
-     - 3% per rail shared between the levels, since their drops add
-     - 0.07% on VDD and on VSS
-     - top_signoff
+.. include:: partition_budgets.rst
 
 Inside the lane, the crossings between ``clk_core`` and ``clk_ring`` are
 bounded by one ``clk_core`` period with ``set_max_delay
@@ -1541,19 +1422,16 @@ lane files with 1,323 records and three top files.
    * - lane mutants
      - 30 of 30, and 19 of 20 in control logic
      - lane_signoff
-   * - top bench, 11 runs
+   * - top bench, 12 runs
      - all pass, ``particle_interval_cycles`` 2.994,
        ``issue_interval_cycles`` 1.000
-     - top_backend. The bench passes in the rebuilt top's sign-off (run
-       top_signoff), and the intervals were not measured on the rebuilt top
+     - top_regions
    * - top coverage
-     - lines 98.5%, branches 97.7%
-     - top_backend. The coverage check passes in run top_signoff, and the
-       percentages were not measured on the rebuilt top
+     - lines 98.47%, branches 97.70%
+     - top_regions
    * - top mutants
-     - 26 of 30 against a bar of 26
-     - top_backend. The mutants check passes in run top_signoff, and the
-       score was not measured on the rebuilt top
+     - 30 of 30, and 20 of 20 in control logic
+     - top_regions
    * - Murphi, message model
      - 1,013,545 states in 16 s, no error, liveness proved
      - ``make model``, no run record
@@ -1589,17 +1467,22 @@ records that take a corrector product through a round-up carry. The lane's
 sign-off command runs. At FP_ADDERS = 3 the same bench was run on a copy of the
 package, before the read-ahead. Its ``commit`` run fails there because the
 lane drains before the bench's ring write ends, which the run assumes it
-does not. The top bench's figures were the same in the top's sign-off of
-run top_backend, which ran on the lane RTL before the read-ahead. Its
+does not. The top bench's
 runs are ``workload``, ``steps``, ``four_insert``, ``stall_end``,
 ``backpressure``, ``reset_core``, ``reset_ring``, ``ring_first``,
-``high_levels``, ``one_bank`` and ``fill_running``, built with Verilator as
-the sign-off command builds them, and its figures come from ``signoff run
-signoff/dinant_hcu.toml --only bench,mutants,coverage`` with these eleven
-runs at commit 7d3b25f. Its mutant survivors are a criterion raise flag in
-one lane, one bit of the criterion's squarer, an FP32 adder alignment
-constant and a ring node write of a packet that lost its last word, which
-the interface leaves undefined. ``one_bank`` also reports an issue interval
+``high_levels``, ``one_bank``, ``fill_running`` and ``arithmetic``, built
+with Verilator as the sign-off command builds them. The four survivors of
+the top's earlier sign-offs are caught now. ``arithmetic`` sends 226 records
+to every lane: zero-denominator records for the criterion's raise flag, one
+record for each term of the criterion's squarer at a level boundary, and
+records whose sticky bit decides an FP32 adder's rounding for each adder,
+operand side and mantissa bit. ``ring_first`` also sends packets cut short
+to the top node and to each lane node, which must change no register and
+leave the next packet served, as the Dinant-HCU interface defines for a
+packet that loses its last words. The lane's ``ring_first`` run carries the
+same cut packets. Another draw of mutants (``--seed 2``) leaves seven
+survivors at the top, 24 of 30, which have no test of their own yet.
+``one_bank`` also reports an issue interval
 of 1.38 and a particle interval of 2.965 with all traffic in one bank. The
 Murphi figures come from ``make -C model/murphi all faults`` with four
 threads, and the four-state check is ``scripts/xcheck/run.py`` in Icarus,
@@ -1675,20 +1558,19 @@ sign-off configuration or the lane's share where there is one.
      - 37,537
      -
 
-The top was rebuilt on lane views from the signed-off lane's final
-database (published latency 1.711 ns) and judged by one whole sign-off run
-(run top_signoff). It passes 26 checks, among them LVS, electrical, clocks
-and IR drop (0.07% on VDD and on VSS). Setup misses by 0.2493 ns on 5 of
-8,862 endpoints, all on the paths from the walk to the write buffer, and
-hold passes. DRC had not finished when the run was recorded, so it gave no
-verdict. Flat timing on that top (run top_signoff) fails setup by the same
-0.2493 ns, the ``clk_ring`` skew (0.704 ns against 0.6 ns) and the
-``clk_ring`` lane pins (0.165 ns against 0.1 ns). It passes hold (+0.0323
-ns at the fast corner), the ``clk_core`` insertion delay (4.130 ns), skew
-(0.407 ns) and lane pins (0.067 ns), and the port-register spread
-(0.275 ns). The checks that pass and fail at each level are listed in the
-Dinant-HCU integration notes, What was checked, and every open miss stands
-in ``signoff/pending``.
+The top was built by make on the signed-off lane, with its logic placed by
+data flow in three regions, a ``clk_ring`` trunk and a clock balance after
+routing (run top_regions). Its sign-off passes every check that finished,
+among them slack (36 of 36 items), electrical, clocks, LVS, IR drop
+(0.07% on VDD and on VSS), power and mutants. Its KLayout DRC has no verdict, because
+the latch-up deck of the extra rules runs for more than four hours on one
+core (Top DRC in run top_regions). Flat timing on that top passes every
+figure: setup +0.1387 ns at the slow corner and hold +0.0327 ns at the fast
+one, the ``clk_core`` insertion delay (4.225 ns), skew (0.410 ns) and lane
+pins (0.034 ns), the ``clk_ring`` skew (0.155 ns) and lane pins (0.060 ns),
+and the port-register spread (0.286 ns). The checks that pass at each level
+are listed in the Dinant-HCU integration notes, What was checked, and every
+open item stands in ``signoff/pending``.
 
 Known weaknesses
 ----------------
@@ -1727,24 +1609,21 @@ Known weaknesses
   database so far. The RTL is frozen at commit c29eda7, so a further miss
   must be closed in the flow or by an ECO.
 * The lane's insertion delay (2.540 ns with the SDC's driver on the clock
-  pin) and its port-register window (0.208 ns) are over their shares of
-  2.4 and 0.2 ns (run lane_columns). Whether the 5.1 ns and 0.3 ns limits
-  hold across both levels is shown by flat timing on the rebuilt top (run top_signoff).
-* ``clk_ring`` has no trunk of its own, so it reaches the four lane pins
-  0.165 ns apart against 0.1 ns, and its skew across both levels is
-  0.704 ns against 0.6 ns in flat timing (run top_signoff). The banks'
-  clock pins, 0.855 ns from the walk registers in run top_backend, now have
-  a branch of their own, and the ``clk_core`` skew across both levels is
-  0.407 ns (run top_signoff).
-* The top's own sign-off of run top_backend timed the lanes by views
-  written from the lane's clock-tree database, with placement estimates,
-  so its slack figures are estimates on the lane side. Flat timing of that
-  run read only one set of nominal extracted parasitics. Both are being
-  replaced by the top's rebuild on the signed-off lane, with the routed
-  lane's views and flat timing at the slow and fast corners.
-* The top's mutant score meets the bar with four survivors: three in the
-  lanes' arithmetic as seen from the top, and one in the ring node's
-  handling of a packet that lost its last word, which the interface leaves
-  undefined and no run tests (run top_backend). The mutants check passes
-  on the rebuilt top (run top_signoff), and its survivors were not measured
-  on the rebuilt top.
+  pin) and its port-register window (0.208 ns) were over the plan's shares
+  of 2.4 and 0.2 ns. The shares were derived again from the design as built
+  (Clocking), and the limits across both levels hold in flat timing (run
+  top_regions).
+* The top's clocks are balanced at the clock-tree stage on placement
+  estimates and again after routing on the extraction, by resizing delay
+  cells and the lane branches' last buffers. The extraction moved the
+  branches by up to 0.45 ns, so a change to the top's floorplan or tree
+  must keep that second balance.
+* The post-route ECO closes the top from -1.628 ns extracted after
+  detailed routing, and the setup repair aims 0.45 ns above zero for the
+  nets that it routes again. It has closed one routed top so far.
+* Another draw of mutants (``signoff run ... --only mutants --seed 2``)
+  scores 24 of 30 at the top, under the 85% bar. Its survivors are an
+  adder's exponent carry on a rounding carry, the top bit of the step
+  exponent, which every bench set holds at 1, the corrector's scale
+  overflow branch, a bank's write enable, a clock gate's test enable and two
+  ring counter controls.

@@ -178,3 +178,13 @@ beside this file give the causes and fixes.
      - none
      - 0 router violations; KLayout DRC not finished at landing; LVS match
      - 40.8% of 5,763.36 x 2,881.68 um with lanes
+   * - top_regions
+     - dinant_hcu
+     - b23edab, on the lane of lane_signoff
+     - GDS, sign-off without a DRC verdict
+     - +0.33 ns (flow), +0.1387 ns flat
+     - 0
+     - +0.03 ns (flow), +0.0327 ns flat
+     - none
+     - 0 router violations; KLayout DRC no verdict (latch-up deck)
+     - 40.8% of 5,763.36 x 2,881.68 um with lanes
