@@ -117,15 +117,18 @@ set tap_net [trunk_line clk_core_trunk $trunk_cell [expr {$core_x + 8.0}] $port_
 # pins, and each of those splits to its two lanes, with a last buffer under
 # each lane pin. The pins stand at equal distances from their split points,
 # so the four branches are equal by construction.
-foreach {side first second} {west 0 1 east 2 3} {
-  set split_x [expr {([lindex $pin_xy $first 0] + [lindex $pin_xy $second 0]) / 2.0}]
-  set split_net [trunk_line clk_core_${side} $trunk_cell $tap_x $tap_y $split_x $tap_y $trunk_step $tap_net]
-  foreach index [list $first $second] {
-    set lane_net [trunk_line clk_core_lane$index $trunk_cell $split_x $tap_y [lindex $pin_xy $index 0] $tap_y \
-      [expr {$trunk_step * 0.75}] $split_net]
-    [lindex $lane_pins $index] connect $lane_net
+proc lane_branches {clock cell step tap_x y pin_xy pins tap_net} {
+  foreach {side first second} {west 0 1 east 2 3} {
+    set split_x [expr {([lindex $pin_xy $first 0] + [lindex $pin_xy $second 0]) / 2.0}]
+    set split_net [trunk_line ${clock}_${side} $cell $tap_x $y $split_x $y $step $tap_net]
+    foreach index [list $first $second] {
+      set lane_net [trunk_line ${clock}_lane$index $cell $split_x $y [lindex $pin_xy $index 0] $y \
+        [expr {$step * 0.75}] $split_net]
+      [lindex $pins $index] connect $lane_net
+    }
   }
 }
+lane_branches clk_core $trunk_cell $trunk_step $tap_x $tap_y $pin_xy $lane_pins $tap_net
 
 # Branches of the queue logic and of the banks
 # Both hang below one top buffer, each from a buffer of its own, so that each
@@ -250,15 +253,7 @@ set ring_y [expr {$pin_y - 30.0}]
 set net [trunk_buffer clk_ring_trunk_0 $trunk_cell [expr {$core_x + 8.0}] $ring_port_y $ring_net]
 set ring_tap_net [trunk_line clk_ring_trunk $trunk_cell [expr {$core_x + 8.0}] $ring_port_y $ring_tap_x $ring_y \
   $trunk_step $net]
-foreach {side first second} {west 0 1 east 2 3} {
-  set split_x [expr {([lindex $ring_xy $first 0] + [lindex $ring_xy $second 0]) / 2.0}]
-  set split_net [trunk_line clk_ring_${side} $trunk_cell $ring_tap_x $ring_y $split_x $ring_y $trunk_step $ring_tap_net]
-  foreach index [list $first $second] {
-    set lane_net [trunk_line clk_ring_lane$index $trunk_cell $split_x $ring_y [lindex $ring_xy $index 0] $ring_y \
-      [expr {$trunk_step * 0.75}] $split_net]
-    [lindex $ring_lane_pins $index] connect $lane_net
-  }
-}
+lane_branches clk_ring $trunk_cell $trunk_step $ring_tap_x $ring_y $ring_xy $ring_lane_pins $ring_tap_net
 set ring_x 0.0
 set ring_sink_y 0.0
 foreach iterm $ring_sinks {

@@ -141,6 +141,17 @@ set branches [list \
 # Sizes
 # Each delay cell of a branch in turn takes the size that leaves the
 # smallest gap, in two passes.
+proc best_delay_cell {inst cells pins clock target} {
+  set best {}
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set gap [expr {abs($target - [mean_arrival $pins $clock])}]
+    if {![llength $best] || $gap < [lindex $best 1]} {
+      set best [list $cell $gap]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+}
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 foreach {branch pins clock target} $branches {
   if {![llength $pins]} {
@@ -155,15 +166,7 @@ foreach {branch pins clock target} $branches {
   set before [mean_arrival $pins $clock]
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst $cells {
-      set best {}
-      foreach cell $delay_cells {
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        set gap [expr {abs($target - [mean_arrival $pins $clock])}]
-        if {![llength $best] || $gap < [lindex $best 1]} {
-          set best [list $cell $gap]
-        }
-      }
-      $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      best_delay_cell $inst $delay_cells $pins $clock $target
     }
   }
 
@@ -176,15 +179,7 @@ foreach {branch pins clock target} $branches {
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$driver findITerm X] getNet] getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 6.0}]] -buffer_name $name -net_name ${name}_out]]
     [[$inst findITerm X] getNet] setSigType CLOCK
-    set best {}
-    foreach cell $delay_cells {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      set after [expr {abs($target - [mean_arrival $pins $clock])}]
-      if {![llength $best] || $after < [lindex $best 1]} {
-        set best [list $cell $after]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    best_delay_cell $inst $delay_cells $pins $clock $target
     lappend cells $inst
   }
   set after [mean_arrival $pins $clock]
