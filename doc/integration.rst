@@ -16,8 +16,8 @@ lane_signoff. The top was built on that lane in run top_regions by make
 flow in three regions and a hand-placed ``clk_ring`` trunk. Its sign-off
 passes every check that finished, and the flat timing across both levels
 passes. The KLayout DRC of the full die has no verdict, because its
-latch-up deck runs for more than four hours, so the unit is not signed
-off. Every figure is given with the run that
+latch-up deck runs for 4 h 44 min on one core (the earlier top's DRC
+passes with the extra rules), so the unit is not signed off. Every figure is given with the run that
 made it, in a Run column or in the text.
 
 Outline and pins
@@ -506,8 +506,9 @@ top_regions.
        routing, sdc, ir, mutants, lvs (27). Slack 36 of 36 items,
        electrical 19 of 19, IR drop 0.07% on each rail, mutants 30 of 30
        and 20 of 20, LVS match with the lanes and banks as black boxes.
-     - drc, no verdict: its latch-up deck runs for more than four hours on
-       one core. Not applicable: rebuilt, frozen.
+     - drc, no verdict: still running when the run was stopped; its
+       latch-up deck took 4 h 44 min on one core on the earlier top, whose
+       DRC passes. Not applicable: rebuilt, frozen.
      - top_regions
 
 The project's own checks cover what the sign-off command does not measure.

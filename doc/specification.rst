@@ -1563,8 +1563,9 @@ data flow in three regions, a ``clk_ring`` trunk and a clock balance after
 routing (run top_regions). Its sign-off passes every check that finished,
 among them slack (36 of 36 items), electrical, clocks, LVS, IR drop
 (0.07% on VDD and on VSS), power and mutants. Its KLayout DRC has no verdict, because
-the latch-up deck of the extra rules runs for more than four hours on one
-core (Top DRC in run top_regions). Flat timing on that top passes every
+the latch-up deck of the extra rules runs for 4 h 44 min on one core. On
+the earlier top of run top_signoff, with the same die, the DRC passes with
+the extra rules in 4 h 50 min (Top DRC in run top_regions). Flat timing on that top passes every
 figure: setup +0.1387 ns at the slow corner and hold +0.0327 ns at the fast
 one, the ``clk_core`` insertion delay (4.225 ns), skew (0.410 ns) and lane
 pins (0.034 ns), the ``clk_ring`` skew (0.155 ns) and lane pins (0.060 ns),

@@ -176,7 +176,7 @@ beside this file give the causes and fixes.
      - -0.3846 ns
      - passes
      - none
-     - 0 router violations; KLayout DRC not finished at landing; LVS match
+     - 0 router violations; KLayout DRC passes with the extra rules (run --only drc, 17,387 s, recorded in top_regions); LVS match
      - 40.8% of 5,763.36 x 2,881.68 um with lanes
    * - top_regions
      - dinant_hcu

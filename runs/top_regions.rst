@@ -181,13 +181,22 @@ of 4, and left to run. Each deck's time, from its command file to its log:
    extra5   extra rules, part              7         0
    extra3   extra rules, part              8         0
    extra0   extra rules, the largest       112       0
-   extra4   latch-up, LU.c and LU.c1       still running after 4 h 20 min
-            (one thread, flat), started 03:11
+   extra4   latch-up, LU.c and LU.c1       284 (17,014 s)  0
+            (one thread, flat)
 
-Every deck that finished found no marker. The latch-up deck runs on one
-core over the flat 16.6 mm2 die and had not ended when this record was
-written, so the top's DRC still has no verdict. Its extra rules are kept.
-The same decks run again in the sign-off of the new top below.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 17387 s
+           note: black boxes, not checked inside: hcu_lane (passed in .../hcu_lane/report.json)
+           note: density was not checked
+
+The DRC of that top passes with its extra rules, in 4 h 50 min. The
+latch-up deck takes 4 h 44 min of it on one core over the flat 16.6 mm2
+die, so a top sign-off with the extra rules needs more than five hours.
+The new top below has the same die, lanes and banks' masters, with its
+banks and standard cells moved. Its sign-off was started at 07:40 and its
+decks were still running when this record was written, so the new top's
+DRC has no verdict. Its extra rules are kept.
 
 Results
 -------
@@ -235,5 +244,5 @@ Before and after, on the same lane:
    hold buffers, flat              0.75%              0.64%
    top standard cells              477,648 um2        478,586 um2
 
-Not checked: the top's KLayout DRC (Top DRC above). The lane was not built
+Not checked: the new top's KLayout DRC (Top DRC above). The lane was not built
 again; its figures are those of run lane_signoff.

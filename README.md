@@ -16,8 +16,9 @@ flow, a `clk_ring` trunk and a clock balance after routing (run
 top_regions). Its sign-off passes every check that finished, slack (setup
 and hold in both modes at the slow and fast corners), electrical, clocks,
 LVS, IR drop, power and mutants among them, but the KLayout DRC of the full
-die has no verdict: its latch-up deck runs for more than four hours on one
-core. Flat timing across both levels passes every figure. Every open item
+die has no verdict yet: its latch-up deck alone took 4 h 44 min on one
+core on the earlier top, whose DRC passes with the extra rules (run
+top_regions, Top DRC). Flat timing across both levels passes every figure. Every open item
 is in `signoff/pending`.
 
 ## Targets
@@ -39,7 +40,7 @@ is in `signoff/pending`.
 | Top electrical | limits | passes, 19 of 19 items | top_regions |
 | Top die area | 16,900,000 um2 | 16,608,159 um2 (5,763.36 x 2,881.68 um) | floorplan, run top_regions |
 | Top IR drop | 1.5% | 0.07% VDD (0.89 mV), 0.07% VSS (0.81 mV) | top_regions |
-| Top DRC, LVS | clean | **DRC: no verdict** (latch-up deck over four hours); LVS match, 11 of 11 items | top_regions |
+| Top DRC, LVS | clean | **DRC: no verdict** (still running; the earlier top's DRC passes in 4 h 50 min); LVS match, 11 of 11 items | top_regions |
 | Flat setup, hold | 0 ns | +0.1387 ns, +0.0327 ns | `make flat-timing`, run top_regions |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.225 ns, 0.410 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.548 ns, 0.155 ns | `make flat-timing` |
@@ -109,7 +110,8 @@ report, a review or a failing test, named in its commit.
   they serve setup at the slow corner; hold at the fast corner needs the
   committed SDCs with the sign-off command's helpers.
 - The top's sign-off DRC includes KLayout's extra decks, and its latch-up
-  deck runs for hours at this die size; see Release.
+  deck runs for 4 h 44 min on one core at this die size, so a top sign-off
+  takes more than five hours; see Release.
 
 ## Release
 
@@ -117,7 +119,7 @@ Release 1.0 is not cut. It needs one `make signoff` from a clean checkout
 at the release commit, with its verdicts recorded in `runs/release_1_0.rst`,
 and `signoff run --release` at each level that passes. That run takes about
 four hours on this machine, and the top's sign-off with the extra DRC rules
-more than four more, so it was not started in this session. The figures
+more than five more, so it was not started in this session. The figures
 above come from sign-off runs on databases built by make from the committed
 flow, as each record says. The top's database went through its ECO's
 detailed route of the first round and its second round by hand with the
