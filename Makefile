@@ -169,18 +169,39 @@ budgets:
 	python3 flow/handoff/partition_budgets.py --definition flow/handoff/partition_budgets.toml \
 	  --csv doc/partition_budgets.csv --rst doc/partition_budgets.rst $(BUDGET_OPTIONS)
 
-# Sign-off of both levels from a clean checkout: every level to GDS, the
-# sign-off command on each, then the project's own checks. It takes hours and
-# runs outside CI. Each part runs even where an earlier one failed, and the
-# target fails if any did.
-.PHONY: signoff
+# Release sign-off of both levels from a clean checkout: every level to GDS,
+# the sign-off command on each at the release bars, recording its figures in
+# runs/signoff.csv, then the project's own checks, the partition budgets from
+# this run's reports, and the hand-off again with those budgets, its manifest
+# naming the commit. It takes hours and runs outside CI. SIGNOFF_RUN names the
+# run in the budgets' Run column. Each part runs even where an earlier one
+# failed, and the target fails if any did. At the release bars a top of over
+# 10,000 cells is checked without the kit's extra DRC rules; make drc-extra
+# runs them on the same GDS.
+SIGNOFF_RUN ?=
+SIGNOFF_OUT := $(BUILD)/signoff
+budget_sources := lane_signoff lane_figures lane_latency top_flat top_ir
+.PHONY: signoff drc-extra
 signoff:
+	@test -n "$(SIGNOFF_RUN)" || { echo "make signoff needs SIGNOFF_RUN, the name of the run record"; exit 1; }
 	$(MAKE) backend
 	status=0; \
-	signoff run signoff/hcu_lane.toml -j $(THREADS) --out $(BUILD)/signoff/hcu_lane || status=1; \
-	signoff run signoff/dinant_hcu.toml -j $(THREADS) --out $(BUILD)/signoff/dinant_hcu || status=1; \
+	signoff run signoff/hcu_lane.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane || status=1; \
+	signoff run signoff/dinant_hcu.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu || status=1; \
 	$(MAKE) -k flat-timing target-checks || status=1; \
+	$(MAKE) budgets BUDGET_OPTIONS="$(foreach source,$(budget_sources),--run $(source)=$(SIGNOFF_RUN))" || status=1; \
+	$(MAKE) handoff || status=1; \
+	sha256sum $(LANE)/6_final.gds $(TOP)/6_final.gds | tee $(SIGNOFF_OUT)/gds.sha256; \
 	exit $$status
+
+# The kit's extra DRC rules on the top's GDS as it stands, in a sign-off run
+# of its own (over five hours on the top). The GDS's checksum is written before
+# the run and must be the same after it.
+drc-extra:
+	mkdir -p $(SIGNOFF_OUT)
+	sha256sum $(TOP)/6_final.gds | tee $(SIGNOFF_OUT)/dinant_hcu_drc_extra.sha256
+	signoff run signoff/dinant_hcu.toml --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_drc_extra
+	sha256sum --check $(SIGNOFF_OUT)/dinant_hcu_drc_extra.sha256
 
 clean:
 	rm -rf $(LANE) $(TOP) $(BUILD)/kit

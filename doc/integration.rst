@@ -378,8 +378,12 @@ Hand-off views
 
 ``make handoff`` gathers the views below into ``build/handoff`` from the
 final databases of both levels, with a manifest that lists every file and
-what made it. It was run on the top of run top_regions: 25 files, each
-check of the hand-off passing.
+what made it. It was run on the top of run top_regions: 29 files with the
+SDC of each corner, each check of the hand-off passing, and ``make
+handoff-fails`` shows each check failing on its bad input.
+The worst slacks that the fast files give are those of the levels' fast
+sign-off: hold +0.0627 ns on ``clk_core`` in the lane and +0.0327 ns at the
+top, timed with the lane's fast model.
 
 .. list-table::
    :header-rows: 1
@@ -435,16 +439,21 @@ check of the hand-off passing.
        with sign-off's capacitance scale, which ``make flat-timing``
        checked
      - top_regions
-   * - SDC, func and shift modes
+   * - SDC, func and shift modes, slow and fast corners
      - lane and top
-     - one standalone file for each level and mode, written by ``make
-       handoff`` from the final database with the mean clock arrivals as
-       slow-corner figures, and read back in a fresh OpenSTA session, where
-       it must read without a message, constrain every port and give the
-       writing session's slacks. The figures hold at the slow corner only.
-       The committed SDCs in ``constraints/`` count from the mean arrival at
-       every corner but need the sign-off command's helper.
-     -
+     - one standalone file for each level, mode and corner
+       (``LEVEL_MODE_CORNER.sdc``), written by ``make handoff`` from the
+       final database in a session that loads only that corner's views and
+       SPEF, with the mean clock arrivals at that corner as figures. Each is
+       read back in a fresh OpenSTA session at its corner, where it must read
+       without a message, constrain every port and give the writing
+       session's slacks. Time setup with the slow file and hold with the
+       fast one: the mean arrivals differ by corner (``clk_core`` at the top
+       3.956 ns late at the slow corner, 1.707 ns at the fast one), so one
+       file cannot serve both. The committed SDCs in ``constraints/`` count
+       from the mean arrival at every corner but need the sign-off command's
+       helper.
+     - top_regions
    * - published lane clock latency
      - lane
      - ``hcu_lane_latency.txt`` beside the lane's views, 1.711 ns on

@@ -6,8 +6,10 @@ HANDOFF ?= $(BUILD)/handoff
 
 handoff_levels := hcu_lane dinant_hcu
 handoff_corners := slow typ fast
+handoff_sdc_corners := slow fast
 handoff_files := $(foreach level,$(handoff_levels),$(addprefix $(HANDOFF)/$(level), \
-    .gds .lef .v _func.sdc _shift.sdc $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef))) \
+    .gds .lef .v $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) \
+    $(foreach mode,func shift,$(foreach corner,$(handoff_sdc_corners),_$(mode)_$(corner).sdc)))) \
   $(HANDOFF)/dinant_hcu_flat.v $(HANDOFF)/hcu_lane_latency.txt $(HANDOFF)/partition_budgets.csv
 
 handoff: $(handoff_files) flow/handoff/manifest.py
@@ -106,32 +108,41 @@ $(HANDOFF)/%_fast.spef: $(BUILD)/%/6_final_fast.spef $(BUILD)/%/6_final.spef flo
 	$(call handoff_step,cp $< $@.part)
 	mv $@.part $@
 
-# Constraints by mode
+# Constraints by mode and corner
 # The committed SDC counts its port budgets from the mean clock arrival
 # through sign-off's helper. Each mode is written again from the final
-# database with those arrivals as figures (slow corner), then read in OpenSTA
-# on the final netlist without the helper, where it must read cleanly,
-# constrain every port and give the writing session's slacks again. The top
-# is timed with the delivered lane model in both sessions.
-handoff_sdc_views_dinant_hcu := $(HANDOFF)/hcu_lane_slow.lib $(HANDOFF)/hcu_lane.lef \
-  $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
-handoff_sdc_lane_dinant_hcu := HANDOFF_LANE_MODEL=$(HANDOFF)/hcu_lane_slow.lib HANDOFF_LANE_ABSTRACT=$(HANDOFF)/hcu_lane.lef
-handoff_sdc_inputs = $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.v $(HANDOFF)/$*_slow.spef $(handoff_sdc_views_$*) \
-  flow/handoff/sdc.tcl flow/handoff/check_sdc.tcl flow/handoff/slack_groups.tcl
+# database at each of the slow and fast corners, with that corner's views,
+# parasitics and arrivals as figures, then read in OpenSTA on the final
+# netlist without the helper, where it must read cleanly, constrain every
+# port and give the writing session's slacks again. The top is timed with
+# the delivered lane model of the same corner in both sessions.
+handoff_sram_slow := slow_1p08V_125C
+handoff_sram_fast := fast_1p32V_m55C
+handoff_sdc_views_dinant_hcu = $(HANDOFF)/hcu_lane_$(1).lib $(HANDOFF)/hcu_lane.lef \
+  $(BUILD)/kit/$(SRAM)_$(handoff_sram_$(1)).lib
+handoff_sdc_lane_dinant_hcu = HANDOFF_LANE_MODEL=$(HANDOFF)/hcu_lane_$(1).lib HANDOFF_LANE_ABSTRACT=$(HANDOFF)/hcu_lane.lef
+handoff_sdc_inputs = $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.v $(HANDOFF)/$*_$(1).spef \
+  $(call handoff_sdc_views_$*,$(1)) flow/handoff/sdc.tcl flow/handoff/check_sdc.tcl flow/handoff/slack_groups.tcl
 define handoff_sdc
-	$(call handoff_begin,openroad flow/handoff/sdc.tcl on $(BUILD)/$*/6_final.odb with $*_slow.spef from $< and checked by flow/handoff/check_sdc.tcl)
-	$(call handoff_step,FLOW_LEVEL=$* FLOW_OUT=$(BUILD)/$* HANDOFF_MODE=$(1) HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF)/$*_slow.spef \
-	  HANDOFF_FILE=$@.part $(handoff_sdc_lane_$*) $(OPENROAD) flow/handoff/sdc.tcl)
-	$(call handoff_step,FLOW_LEVEL=$* HANDOFF_FILE=$@.part HANDOFF_NETLIST=$(BUILD)/$*/6_final.v \
-	  HANDOFF_SPEF=$(HANDOFF)/$*_slow.spef $(handoff_sdc_lane_$*) sta -no_splash -exit flow/handoff/check_sdc.tcl)
+	$(call handoff_begin,openroad flow/handoff/sdc.tcl on $(BUILD)/$*/6_final.odb at the $(2) corner with $*_$(2).spef from $< and checked by flow/handoff/check_sdc.tcl)
+	$(call handoff_step,FLOW_LEVEL=$* FLOW_OUT=$(BUILD)/$* HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$< \
+	  HANDOFF_SPEF=$(HANDOFF)/$*_$(2).spef HANDOFF_FILE=$@.part $(call handoff_sdc_lane_$*,$(2)) $(OPENROAD) flow/handoff/sdc.tcl)
+	$(call handoff_step,FLOW_LEVEL=$* HANDOFF_CORNER=$(2) HANDOFF_FILE=$@.part HANDOFF_NETLIST=$(BUILD)/$*/6_final.v \
+	  HANDOFF_SPEF=$(HANDOFF)/$*_$(2).spef $(call handoff_sdc_lane_$*,$(2)) sta -no_splash -exit flow/handoff/check_sdc.tcl)
 	mv $@.part $@
 endef
 
-$(HANDOFF)/%_func.sdc: constraints/%.sdc $$(handoff_sdc_inputs)
-	$(call handoff_sdc,func)
+$(HANDOFF)/%_func_slow.sdc: constraints/%.sdc $$(call handoff_sdc_inputs,slow)
+	$(call handoff_sdc,func,slow)
 
-$(HANDOFF)/%_shift.sdc: constraints/%_shift.sdc $$(handoff_sdc_inputs)
-	$(call handoff_sdc,shift)
+$(HANDOFF)/%_func_fast.sdc: constraints/%.sdc $$(call handoff_sdc_inputs,fast)
+	$(call handoff_sdc,func,fast)
+
+$(HANDOFF)/%_shift_slow.sdc: constraints/%_shift.sdc $$(call handoff_sdc_inputs,slow)
+	$(call handoff_sdc,shift,slow)
+
+$(HANDOFF)/%_shift_fast.sdc: constraints/%_shift.sdc $$(call handoff_sdc_inputs,fast)
+	$(call handoff_sdc,shift,fast)
 
 # Partition budgets
 # make budgets writes the table from the reports of the sign-off runs and
@@ -162,14 +173,14 @@ handoff-fails:
 	! python3 flow/handoff/flat_netlist.py --top $(LANE)/6_final.v --lane $(LANE)/6_final.v \
 	  --out $(HANDOFF_FAILS)/flat.v > $(HANDOFF_FAILS)/flat.log 2>&1
 	grep -q "defines no module dinant_hcu" $(HANDOFF_FAILS)/flat.log
-	! FLOW_LEVEL=hcu_lane HANDOFF_FILE=constraints/hcu_lane.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
+	! FLOW_LEVEL=hcu_lane HANDOFF_CORNER=slow HANDOFF_FILE=constraints/hcu_lane.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
 	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef sta -no_splash -exit flow/handoff/check_sdc.tcl > $(HANDOFF_FAILS)/sdc_committed.log 2>&1
 	grep -q "sources a file: source /opt/signoff/sdc.tcl" $(HANDOFF_FAILS)/sdc_committed.log
-	FLOW_LEVEL=hcu_lane FLOW_OUT=$(LANE) HANDOFF_MODE=func HANDOFF_SDC=constraints/hcu_lane.sdc \
+	FLOW_LEVEL=hcu_lane FLOW_OUT=$(LANE) HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SDC=constraints/hcu_lane.sdc \
 	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef HANDOFF_FILE=$(HANDOFF_FAILS)/hcu_lane_func.sdc \
 	  $(OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_FAILS)/sdc_written.log 2>&1
 	sed -f tests/cases/handoff_sdc_damage.sed $(HANDOFF_FAILS)/hcu_lane_func.sdc > $(HANDOFF_FAILS)/hcu_lane_func_damaged.sdc
-	! FLOW_LEVEL=hcu_lane HANDOFF_FILE=$(HANDOFF_FAILS)/hcu_lane_func_damaged.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
+	! FLOW_LEVEL=hcu_lane HANDOFF_CORNER=slow HANDOFF_FILE=$(HANDOFF_FAILS)/hcu_lane_func_damaged.sdc HANDOFF_NETLIST=$(LANE)/6_final.v \
 	  HANDOFF_SPEF=$(LANE)/6_final_slow.spef sta -no_splash -exit flow/handoff/check_sdc.tcl > $(HANDOFF_FAILS)/sdc_damaged.log 2>&1
 	grep -q "^unconstrained: rec_out_ready$$" $(HANDOFF_FAILS)/sdc_damaged.log
 	grep -q "^read_sdc: Warning .*'rec_in_ready_late' not found" $(HANDOFF_FAILS)/sdc_damaged.log

@@ -4,7 +4,7 @@
 source flow/scripts/kit.tcl
 set level $::env(FLOW_LEVEL)
 set constraints $::env(HANDOFF_FILE)
-set sdc_corner slow
+set sdc_corner $::env(HANDOFF_CORNER)
 set sram RM_IHPSG13_1P_1024x16_c2_bm_bist
 
 # The slack of a group may differ by the rounding of the written delays (0.1
