@@ -123,6 +123,11 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
+# Four-state reset check of both levels in Icarus
+.PHONY: four-state
+four-state:
+	python3 scripts/xcheck/run.py
+
 # Line and branch coverage of both benches, by the sign-off command's coverage check
 .PHONY: coverage
 coverage:
@@ -188,7 +193,7 @@ signoff:
 	status=0; \
 	signoff run signoff/hcu_lane.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane || status=1; \
 	signoff run signoff/dinant_hcu.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu || status=1; \
-	$(MAKE) -k flat-timing target-checks || status=1; \
+	$(MAKE) -k flat-timing target-checks four-state || status=1; \
 	$(MAKE) budgets BUDGET_OPTIONS="$(foreach source,$(budget_sources),--run $(source)=$(SIGNOFF_RUN))" || status=1; \
 	$(MAKE) handoff || status=1; \
 	sha256sum $(LANE)/6_final.gds $(TOP)/6_final.gds | tee $(SIGNOFF_OUT)/gds.sha256; \

@@ -19,7 +19,7 @@ SCAN_SHIFT := python3 scripts/targets/scan_shift.py
 LANE_SCAN_CLOCKS := clk_core clk_core clk_ring
 TOP_SCAN_CLOCKS := $(foreach group,top lane0 lane1 lane2 lane3,$(LANE_SCAN_CLOCKS))
 
-target-checks: scan-shift-lane scan-shift-flat hold-share lane-utilization lane-channels
+target-checks: scan-shift-lane scan-shift-flat hold-share hold-share-lane lane-utilization lane-channels
 target-checks-fails: scan-shift-fails hold-share-fails lane-utilization-fails lane-channels-fails
 
 # Scan shift through every chain
