@@ -163,7 +163,48 @@ proc buffer_long_nets {} {
   return $count
 }
 buffer_long_nets
+
+# Antenna diodes and fanout
+# Sign-off counts a net's fanout without its antenna diodes, and repair_design
+# counts the diodes. On the lane of one make build, the second round split a
+# net of 6 loads and 2 diodes on the record buffer's read select, and the new
+# buffer's routed wire took the path from +0.098 ns to -0.107 ns. A net that
+# is over the kit's fanout limit only by its diodes is held out of
+# repair_design.
+if {![info exists eco_max_fanout]} {
+  set eco_max_fanout 8
+}
+proc hold_diode_fanout {limit} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit && $loads - $diodes <= $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "ECO: [llength $held] nets over the fanout limit only by antenna diodes held out of repair"
+  return $held
+}
+set diode_held [hold_diode_fanout $eco_max_fanout]
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_held {
+  $net setDoNotTouch 0
+}
 # A slew that repair leaves on the output of a cell with no larger size
 # (sg13g2_o21ai_1 driving a wire buffer on the lane) gets a buffer beside
 # the driver, which then drives only that buffer's input.
