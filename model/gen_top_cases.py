@@ -35,11 +35,14 @@ def exact(value):
 
 # The lane sets the bench writes. Every register but the limits of set C
 # differs from its reset value and between the sets, and set B has LEVEL_MIN
-# above LEVEL_MAX. Set C opens every level.
+# above LEVEL_MAX. Set C opens every level. Set D has a positive step
+# exponent and negative scales, so that with the others every bit of
+# STEP_EXP, POS_SCALE and VEL_SCALE is used at 0 and at 1.
 SETS = [
     lane.LaneConfig(eta=fp32(0.02), level_min=1, level_max=9, pos_scale=30, vel_scale=28, step_exp=-18),
     lane.LaneConfig(eta=fp32(0.005), level_min=5, level_max=3, pos_scale=36, vel_scale=34, step_exp=-14),
     lane.LaneConfig(eta=fp32(0.08), level_min=0, level_max=15, pos_scale=40, vel_scale=24, step_exp=-20),
+    lane.LaneConfig(eta=fp32(0.04), level_min=2, level_max=12, pos_scale=-5, vel_scale=-3, step_exp=3),
 ]
 
 # Record classes. Codes 0 to 4 aim the criterion at L - 2 to L + 2, code 5 has
@@ -201,10 +204,10 @@ def set_word(config):
             | (config.pos_scale & 0xFF) << 40 | (config.vel_scale & 0xFF) << 48 | (config.step_exp & 0xFF) << 56)
 
 
-def write_records(folder, rng):
+def write_records(folder, rng, rng_d):
     lines = [
         HEADER_LINE,
-        "// Three lines of lane sets (ETA, LEVEL_MIN, LEVEL_MAX, POS_SCALE, VEL_SCALE, STEP_EXP from bit 0 up),",
+        "// Four lines of lane sets (ETA, LEVEL_MIN, LEVEL_MAX, POS_SCALE, VEL_SCALE, STEP_EXP from bit 0 up),",
         "// then per set, level 0 to 15 and class 0 to 12 seven lines: input beats 3 to 5, output beats",
         "// 0 to 2 for zero position and velocity (the increments), and the target with bit 8 set where",
         "// the axes may be reordered.",
@@ -212,6 +215,10 @@ def write_records(folder, rng):
     lines.extend(f"{set_word(config):032x}" for config in SETS)
     every_order = list(itertools.permutations(range(3)))
     for number, config in enumerate(SETS):
+        # Set D draws from a generator of its own, so that the records of the
+        # first three sets and the stream cases stay as they were.
+        if number == 3:
+            rng = rng_d
         for level in range(LEVELS):
             for code in range(CLASSES):
                 if code < 7:
@@ -228,7 +235,7 @@ def write_records(folder, rng):
                 check_moves(rng, config, level, vectors, result, orders)
 
                 meta = target_code(result["target"], level) | (len(orders) > 1) << 8
-                lines.append(f"// set {'ABC'[number]} level {level} class {code} target {result['target']}")
+                lines.append(f"// set {'ABCD'[number]} level {level} class {code} target {result['target']}")
                 for beat in result["input"][3:] + result["beats"][:3] + [meta]:
                     lines.append(f"{beat:032x}")
     (folder / "top_records.hex").write_text("\n".join(lines) + "\n")
@@ -405,7 +412,8 @@ def aligned_sum(a, b, subtract, fault=None):
     mantissa bit i joins the sticky bit when the shift exceeds i + 3. The
     fault (side, bit, kind) concerns bit `bit` of the smaller operand when it
     is operand `side` ("a" or "b"): "missed" leaves it out of the sticky bit,
-    "counted" puts it in whatever the shift.
+    "counted" puts it in whatever the shift. The fault ("carry", bit) inverts
+    that bit of the exponent when rounding carries out of the significand.
     """
     field_a = (a >> 23) & 0xFF
     field_b = (b >> 23) & 0xFF
@@ -442,6 +450,8 @@ def aligned_sum(a, b, subtract, fault=None):
     rounded = mantissa + (guard & (sticky | mantissa & 1))
     if rounded >> 24:
         exponent += 1
+        if fault is not None and fault[0] == "carry":
+            exponent ^= 1 << fault[1]
     if exponent < 1:
         return large_sign << 31
     if exponent > 254:
@@ -690,12 +700,265 @@ def add_zero_denominator_records(rng, records):
                     evaluate(ARITHMETIC_SET, level, (zero, zero, zero, zero))))
 
 
+# Exponent fields before a rounding carry. Between them every bit of the
+# adder's exponent is 0 in one sum and 1 in another.
+CARRY_FIELDS = (100, 127, 128)
+CARRY_SUMS = {"A": 0, "u": 1, "d": 1}
+
+
+def carry_axis(rng, name, field):
+    """Words (a0, j0, a1, j1) of one axis whose sum `name` rounds up out of its significand.
+
+    The larger operand has a significand of 24 ones and exponent field `field`,
+    and the smaller one lies between half a unit and one unit in its last
+    place, so the exact sum stays below the next binade and rounding carries.
+    A uses a0 and a1 with zero jerk, u and d use J1 and J0 with a0 equal to
+    a1. The level is drawn until the carried sum reaches the increments
+    without saturating them.
+    """
+    for _ in range(400):
+        level = rng.randint(0, 14)
+        e = ARITHMETIC_SET.step_exp + level
+        sign = rng.getrandbits(1) << 31
+        large = sign | field << 23 | 0x7FFFFF
+        small = sign | (field - 24) << 23 | rng.getrandbits(23)
+        if name == "A":
+            words = (large, 0, small ^ SIGN, 0)
+        else:
+            same = rng.getrandbits(1) << 31 | rng.randint(120, 134) << 23 | rng.getrandbits(23)
+            other = small if name == "u" else small ^ SIGN
+            words = (same, lane.fp_scale(other, -e), same, lane.fp_scale(large, -e))
+        adder = CARRY_SUMS[name]
+        try:
+            right = axis_with_adders(ARITHMETIC_SET, level, 0, 0, *words)
+        except lane.OutsideSpecification:
+            continue
+        if not right[2][name] >> 23 & 0xFF == field + 1 or right[2][name] & 0x7FFFFF:
+            raise RuntimeError(f"carry case for {name} at field {field} does not carry")
+        saturated = any(abs(lane.fix(right[2][step], shift)) >= lane.FIX_LIMIT
+                        for step, shift in (("px", 2 * e + ARITHMETIC_SET.pos_scale),
+                                            ("qx", 2 * e + ARITHMETIC_SET.pos_scale),
+                                            ("pv", e + ARITHMETIC_SET.vel_scale),
+                                            ("qv", e + ARITHMETIC_SET.vel_scale)))
+        if saturated:
+            continue
+        if all(carried_changes(level, words, adder, bit, right) for bit in range(8)):
+            return level, words
+    raise RuntimeError(f"no carry case for {name} at field {field}")
+
+
+def carried_changes(level, words, adder, bit, right):
+    """The increments of an axis change when the carried exponent has the bit inverted
+    (a result flushed to infinity counts as changed)."""
+    try:
+        wrong = axis_with_adders(ARITHMETIC_SET, level, 0, 0, *words, adder, ("carry", bit))
+    except lane.OutsideSpecification:
+        return True
+    return wrong[:2] != right[:2]
+
+
+def add_carry_records(rng, records):
+    """Each FP32 sum that starts an adder's work on an axis (A on adder 0, u and d on adder 1)
+    rounding up out of its significand at each exponent of CARRY_FIELDS, one axis a record."""
+    for name in CARRY_SUMS:
+        for field in CARRY_FIELDS:
+            level, words = carry_axis(rng, name, field)
+            axis = rng.randrange(3)
+            vectors = [[words[k] if n == axis else 0 for n in range(3)] for k in range(4)]
+            result = evaluate(ARITHMETIC_SET, level, vectors)
+            beats = lane.pack_record([0, 0, 0], [0, 0, 0], *vectors)
+            if record_with_adders(ARITHMETIC_SET, 0, level, beats, CARRY_SUMS[name], ("carry", 0))[0] \
+                    == result["beats"][:3]:
+                raise RuntimeError(f"carry case {name} at field {field} does not reach the record's output")
+            records.append((f"rounding carry in {name}, exponent field {field}", level, vectors, result))
+
+
+def booth_product(a, b, fault=None):
+    """Ma Mb as the criterion's multiplier forms it: radix-4 Booth rows of a, a
+    carry-save tree of three levels and a final add. The fault (element, bit)
+    inverts that bit of the first level of the tree where the sum of the
+    second level reads it."""
+    mask = (1 << 34) - 1
+
+    def majority(x, y, z):
+        return (x & y) | (x & z) | (y & z)
+
+    digits = b << 1
+    one, two, negative = [], [], []
+    for i in range(9):
+        triple = digits >> (2 * i) & 7
+        one.append((triple >> 1 ^ triple) & 1)
+        two.append(int(triple in (3, 4)))
+        negative.append(triple >> 2)
+    multiple = [((a if one[i] else 0) | (a << 1 if two[i] else 0)) & 0x3FFFF for i in range(9)]
+    field = [(multiple[i] ^ (0x7FFFF if negative[i] else 0)) for i in range(8)]
+    rows = [field[0] | negative[0] << 19 | negative[0] << 20 | (1 - negative[0]) << 21
+            | sum(1 << k for k in range(22, 34, 2))]
+    for i in range(1, 8):
+        rows.append((field[i] << 2 * i | (1 - negative[i]) << (2 * i + 19) | negative[i - 1] << (2 * i - 2)) & mask)
+    rows.append(multiple[8] << 16 | negative[7] << 14)
+
+    first = []
+    for k in range(3):
+        first.append(rows[3 * k] ^ rows[3 * k + 1] ^ rows[3 * k + 2])
+        first.append(majority(*rows[3 * k:3 * k + 3]) << 1 & mask)
+    read = list(first)
+    if fault is not None:
+        read[fault[0]] ^= 1 << fault[1]
+    second = []
+    for k in range(2):
+        second.append(read[3 * k] ^ read[3 * k + 1] ^ read[3 * k + 2])
+        second.append(majority(*first[3 * k:3 * k + 3]) << 1 & mask)
+    third = [second[0] ^ second[1] ^ second[2], majority(*second[:3]) << 1 & mask, second[3]]
+    return ((third[0] ^ third[1] ^ third[2]) + (majority(*third) << 1 & mask)) & mask
+
+
+class UnknownProduct(ValueError):
+    """A faulty product of a zero operand comes out nonzero, with an exponent the model does not know."""
+
+
+def mul_with_fault(a, b, fault):
+    """narrow mul() of the interface with the multiplier fault, None for zero."""
+    product = booth_product(a[0] if a else 0, b[0] if b else 0, fault)
+    if product >= 1 << 33:
+        mantissa, carry = product >> 17, 1
+    else:
+        mantissa, carry = product >> 16, 0
+    if not mantissa >> 16:
+        return None
+    if a is None or b is None:
+        raise UnknownProduct("nonzero product of a zero operand")
+    return (mantissa, a[1] + b[1] + carry)
+
+
+def level_with_mul_fault(config, block_time, level, beats, fault):
+    """New level of a record when the criterion's multiplier (a2 s2, j2 c2 and ETA num) has the fault.
+
+    The steps follow the Dinant-HCU interface, Step criterion, as hcu_model.criterion does.
+    """
+    axes = lane.lane_record(config, block_time, level, beats)["axes"]
+    a1 = [lane.fp_word(beats, k) for k in range(6, 9)]
+    squares = {name: lane.magnitude2(words) for name, words in
+               (("a2", a1), ("j2", [s["J1"] for s in axes]), ("s2", [s["S1"] for s in axes]),
+                ("c2", [s["C"] for s in axes]))}
+    nonzero = [v[1] for v in squares.values() if v is not None]
+    largest = max(nonzero) if nonzero else 0
+    scaled = {name: (v[0], v[1] - largest) if v is not None else None for name, v in squares.items()}
+    num = lane.narrow_add(lane.narrow_sqrt(mul_with_fault(scaled["a2"], scaled["s2"], fault)), scaled["j2"])
+    den = lane.narrow_add(lane.narrow_sqrt(mul_with_fault(scaled["j2"], scaled["c2"], fault)), scaled["s2"])
+    if den is None:
+        target = math.inf
+    elif num is None:
+        target = -math.inf
+    else:
+        q = lane.narrow_div(mul_with_fault(lane.narrow(config.eta), num, fault), den)
+        target = -math.inf if q is None else level + q[1] // 2
+    return lane.new_level(level, target, config.level_min, config.level_max, block_time)
+
+
+def truncated_squares():
+    """Mantissa of the narrow square of each 17-bit mantissa, with its exponent carry."""
+    table = {}
+    for fraction in range(1 << 16):
+        mantissa = (1 << 16) + fraction
+        square = mantissa * mantissa
+        key = (square >> 17, 1) if square >= 1 << 33 else (square >> 16, 0)
+        table.setdefault(key[0], []).append((fraction, key[1]))
+    return table
+
+
+def mul_fault_vectors(rng, fault, squares):
+    """Vectors whose new level the multiplier fault changes, through the product ETA num.
+
+    As in square_term_vectors, S1 has one nonzero component D and C and a1
+    are zero, so num = j2 and den = s2. J1 on the other two axes is drawn
+    until the fault changes the truncated mantissa of ETA j2. D is then the
+    word whose square has the mantissa between the right and the faulty
+    product, so that the compare of the quotient turns, and its exponent is
+    set so that the quotient exponent crosses a level boundary.
+    """
+    eta = lane.narrow(ARITHMETIC_SET.eta)
+    for _ in range(20000):
+        level = rng.randint(1, 14)
+        e = ARITHMETIC_SET.step_exp + level
+        axis = rng.randrange(3)
+        jerk = [0 if k == axis else rng.getrandbits(1) << 31 | rng.randint(122, 132) << 23 | rng.getrandbits(23)
+                for k in range(3)]
+        j2 = lane.magnitude2(jerk)
+        right = lane.narrow_mul(eta, j2)
+        try:
+            wrong = mul_with_fault(eta, j2, fault)
+        except UnknownProduct:
+            continue
+        if wrong[0] == right[0]:
+            continue
+        candidates = squares.get(max(wrong[0], right[0]), [])
+        if not candidates:
+            continue
+        fraction, _ = rng.choice(candidates)
+        for field in range(100, 150):
+            snap = rng.getrandbits(1) << 31 | field << 23 | fraction << 7 | rng.getrandbits(7)
+            jerk_0 = [snap ^ SIGN if k == axis else jerk[k] for k in range(3)]
+            a0 = [lane.fp_scale(lane.fp_add(jerk_0[k], jerk[k]) ^ SIGN, -1) for k in range(3)]
+            vectors = (a0, [lane.fp_scale(w, -e) for w in jerk_0], [0, 0, 0], [lane.fp_scale(w, -e) for w in jerk])
+            beats = lane.pack_record([0, 0, 0], [0, 0, 0], *vectors)
+            try:
+                result = lane.lane_record(ARITHMETIC_SET, 0, level, beats)
+                faulty = level_with_mul_fault(ARITHMETIC_SET, 0, level, beats, fault)
+            except (lane.OutsideSpecification, AssertionError, UnknownProduct):
+                continue
+            if faulty != result["level"]:
+                return level, vectors
+    return None
+
+
+# Faults of the multiplier tree that the records must show: bit 8 of each
+# element of its first level, as the second level's sums read it.
+MUL_FAULTS = [(element, 8) for element in range(6)]
+
+
+def add_mul_fault_records(rng, records):
+    squares = truncated_squares()
+    for fault in MUL_FAULTS:
+        found = mul_fault_vectors(rng, fault, squares)
+        if found is None:
+            print(f"  multiplier fault {fault}: no record whose level it changes")
+            continue
+        level, vectors = found
+        records.append((f"multiplier tree, first level element {fault[0]} bit {fault[1]} inverted", level, vectors,
+                        evaluate(ARITHMETIC_SET, level, vectors)))
+
+
+# Every lane lowers at least this many particles in the run, so that its
+# LOWERED counter carries into bit 7.
+LOWERED_RECORDS = 128
+
+
+def add_lowering_records(rng, records):
+    """Zero numerator records (a1 and J1 zero, S1 not) until enough records lower their level."""
+    lowered = sum(result["level"] < level for _, level, _, result in records)
+    while lowered < LOWERED_RECORDS:
+        level = rng.randint(1, 15)
+        e = ARITHMETIC_SET.step_exp + level
+        snap = [rng.getrandbits(1) << 31 | rng.randint(110, 140) << 23 | rng.getrandbits(23) for _ in range(3)]
+        a0 = [lane.fp_scale(w, -1) for w in snap]
+        vectors = (a0, [lane.fp_scale(w ^ SIGN, -e) for w in snap], [0, 0, 0], [0, 0, 0])
+        result = evaluate(ARITHMETIC_SET, level, vectors)
+        if result["target"] != -math.inf:
+            raise RuntimeError("zero numerator record with a nonzero numerator")
+        records.append(("zero numerator", level, vectors, result))
+        lowered += 1
+
+
 def write_arithmetic(folder, rng):
     check_aligned_sum(rng)
     records = []
     add_zero_denominator_records(rng, records)
     add_sticky_records(rng, records)
     add_square_records(rng, records)
+    add_carry_records(rng, records)
+    add_mul_fault_records(rng, records)
+    add_lowering_records(rng, records)
 
     lines = [
         HEADER_LINE,
@@ -728,7 +991,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     rng = random.Random(arguments.seed)
-    write_records(folder, rng)
+    write_records(folder, rng, random.Random(arguments.seed + 2))
     make_steps(rng).write(folder, "Groups of four in issue order over several block steps and levels")
     make_four_insert(rng).write(folder, "Groups of four taken in one cycle, lanes 3 to 0 in issue order")
     make_one_bank(rng).write(folder, "A due level whose particles all sit in bank 0, after a step that sorts them out")
