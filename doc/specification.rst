@@ -1402,7 +1402,7 @@ Arithmetic, and ``model/hcu_queue_model.py`` gives the queue's issue order.
 ``tests/test_model.py`` checks the model against numpy, ``math.isqrt`` and
 hand-worked values (14 checks pass). The generators ``model/gen_lane_cases.py``
 and ``model/gen_top_cases.py`` write the vectors in ``tests/cases``: eleven
-lane files with 1,323 records and three top files.
+lane files with 1,465 records and six top files.
 
 .. list-table::
    :header-rows: 1
@@ -1422,16 +1422,25 @@ lane files with 1,323 records and three top files.
    * - lane mutants
      - 30 of 30, and 19 of 20 in control logic
      - lane_signoff
+   * - lane mutants, ``--seed 2`` and ``--seed 3``
+     - 29 of 30, and 19 of 20 in control logic, in each draw
+     - sign-off command, no run record
    * - top bench, 12 runs
      - all pass, ``particle_interval_cycles`` 2.994,
        ``issue_interval_cycles`` 1.000
      - top_regions
    * - top coverage
-     - lines 98.47%, branches 97.70%
-     - top_regions
+     - lines 98.65%, branches 98.16%
+     - sign-off command, no run record
    * - top mutants
      - 30 of 30, and 20 of 20 in control logic
-     - top_regions
+     - top_regions, and the sign-off command on the present bench
+   * - top mutants, ``--seed 2``
+     - 28 of 30, and 20 of 20 in control logic
+     - sign-off command, no run record
+   * - top mutants, ``--seed 3``
+     - 27 of 30, and 18 of 20 in control logic
+     - sign-off command, no run record
    * - Murphi, message model
      - 1,013,545 states in 16 s, no error, liveness proved
      - ``make model``, no run record
@@ -1472,21 +1481,181 @@ runs are ``workload``, ``steps``, ``four_insert``, ``stall_end``,
 ``backpressure``, ``reset_core``, ``reset_ring``, ``ring_first``,
 ``high_levels``, ``one_bank``, ``fill_running`` and ``arithmetic``, built
 with Verilator as the sign-off command builds them. The four survivors of
-the top's earlier sign-offs are caught now. ``arithmetic`` sends 226 records
+the top's earlier sign-offs are caught now. ``arithmetic`` sends 246 records
 to every lane: zero-denominator records for the criterion's raise flag, one
-record for each term of the criterion's squarer at a level boundary, and
+record for each term of the criterion's squarer at a level boundary,
 records whose sticky bit decides an FP32 adder's rounding for each adder,
-operand side and mantissa bit. ``ring_first`` also sends packets cut short
+operand side and mantissa bit, and the records for the other draws of
+mutants described below. ``ring_first`` also sends packets cut short
 to the top node and to each lane node, which must change no register and
 leave the next packet served, as the Dinant-HCU interface defines for a
 packet that loses its last words. The lane's ``ring_first`` run carries the
-same cut packets. Another draw of mutants (``--seed 2``) leaves seven
-survivors at the top, 24 of 30, which have no test of their own yet.
-``one_bank`` also reports an issue interval
+same cut packets. ``one_bank`` also reports an issue interval
 of 1.38 and a particle interval of 2.965 with all traffic in one bank. The
 Murphi figures come from ``make -C model/murphi all faults`` with four
 threads, and the four-state check is ``scripts/xcheck/run.py`` in Icarus,
 which watches every control output for 400 cycles after release.
+
+Two more draws of mutants check the top bench, ``--seed 2`` and
+``--seed 3``. On the bench as it stood they caught 25 and 23 of 30, and 19
+and 17 of 20 in control logic. The bench now has these checks for their
+survivors:
+
+- ``arithmetic`` has 20 more records, built by structural forms in
+  ``model/gen_top_cases.py`` that give the model's results bit for bit.
+  Nine take the sums A, u and d through a rounding carry out of the
+  significand at the exponent fields 100, 127 and 128, so that every bit of
+  each adder's exponent is 0 in one carried sum and 1 in another, and the
+  increments of each change when any of bits 0 to 7 of the carried exponent
+  is inverted. Six sit at a level boundary where bit 8 of one element of the
+  first level of the criterion multiplier's carry-save tree, as the second
+  level reads it, turns the compare of ETA num against den. The others are
+  zero-numerator records, added until 128 records lower their level, so
+  that every lane's ``LOWERED`` counter carries into bit 7.
+- Lane set D has ``STEP_EXP`` 3, ``POS_SCALE`` -5 and ``VEL_SCALE`` -3,
+  with limits 2 and 12 and an ``ETA`` of 0.04, so that with sets A to C
+  every bit of the three registers is used at 0 and at 1. ``backpressure``
+  runs four steps on set C and then moves to set D. Every register but
+  ``STEP_EXP`` is written, then two commits and the ``STEP_EXP`` write go
+  back to back. The second commit meets the first one's handshake, which
+  stays busy until the acknowledge has crossed back through the ring side's
+  synchronizer twice, so it must wait and then send the registers with the
+  new ``STEP_EXP``.
+- ``workload`` clears ``RUN`` once its step has started and then reads
+  ``ISSUED``, ``INSERTED`` and each lane's ``PARTICLES`` 40 times, back to
+  back with random gaps, while the step runs. The core loads a snapshot
+  when the request reaches it, and the ring side copies it only after the
+  acknowledge has come back through its two-stage synchronizer. A node
+  reads the copy when the first data word passes, hop + 2 ``clk_ring``
+  cycles after the command word enters the top, so every count in the
+  value must have risen at least three ``clk_ring`` cycles before that. No
+  read may be lower than the one before it. Over eight seeds the design
+  keeps at least 100 ns more than this bound.
+- ``high_levels`` fills 128 particles into level 11 in place of 40 and
+  raises particles 0 to 63 in its first step, so that the next walk of
+  level 11 starts its chains from indices with bit 6 set.
+
+With these checks
+``signoff run signoff/dinant_hcu.toml --only mutants --seed 2 -j 4``
+catches 28 of 30 and 20 of 20 in control logic, the same with
+``--seed 3`` catches 27 of 30 and 18 of 20, and the default draw (no
+``--seed``) still catches 30 of 30 and 20 of 20. ``--only bench -j 4``
+passes 16 of 16 items, with the 12 runs taking 2.3 s in all, and
+``--only coverage -j 4`` reaches 98.65% of lines and 98.16% of branches.
+``--only gatesim`` was not run on this bench. None of these runs has a run
+record. The seven survivors change no output that a test within the
+Dinant-HCU interface can reach:
+
+- The overflow branch of the corrector's scale(A, 1) held off
+  (``--seed 2``) changes only a record whose 2A reaches 2^128, and the
+  interface leaves the outputs of a record whose corrector operations
+  overflow unspecified. Coverage reports the branch as never taken.
+- The read enable of bank 5 held at 1 (``--seed 2``) turns each write into
+  a write-through read. The walk selects a bank's output only two cycles
+  after its own read of that bank (``rtl/hcu_walk.sv``, bank output
+  registers and select), and the write buffer never writes a bank in a
+  cycle in which the walk reads it, so the data after a write is never
+  selected.
+- Bank enables that ignore ``test_mode`` (``--seed 3``) differ only while
+  ``test_mode`` is high. The func mode holds it low, and the interface
+  defines no port behaviour for it in the other modes.
+- ``core_load`` without its reset (``--seed 3``) can apply a set captured
+  while the core is in reset. ``config_ready`` stays low until the fetch
+  after the release, whose own ``core_load`` applies the fetched set, so no
+  record is corrected with the earlier one.
+- Bit 4 of the zero that the record buffer's step scaling returns on an
+  underflow, inverted (``--seed 3``), gives a word with a zero exponent
+  field, which both FP32 adders read as zero. The scaled J0 goes only to
+  the sums u and d.
+- The partial register of the criterion's magnitude unit loaded in every
+  cycle (``--seed 3``, control) takes its extra loads only after each
+  magnitude has been read and before the next vector's first load
+  overwrites it.
+- ``ring_load`` without its ``!request`` term (``--seed 3``, control)
+  loads the transfer registers again in the ring cycles before the ring
+  side sees the acknowledge. With ``clk_core`` at 10 ns the core has
+  captured the set by then. The extra load takes up only a commit that
+  arrives in those cycles, and since every write and commit is a packet of
+  three words, no register can have changed since the set on its way was
+  loaded, which is the set that commit would send.
+
+Two more draws of mutants check the lane bench, ``--seed 2`` and
+``--seed 3``. On the bench as it stood they caught 23 and 26 of 30, and 18
+of 20 in control logic each, and the bench now has a check for every
+survivor that a test can reach. The ``arithmetic`` run has 130 more records,
+aimed at single nets by structural forms of the units in
+``model/gen_lane_cases.py``, which give the model's results bit for bit and
+can read one net wrongly. They cover the sticky bit of both FP32 adders for
+every operand side and mantissa bit (missed at a shift of bit + 4, counted
+early at a shift of bit + 1 or bit + 2, or counted as one when the bit is
+clear), a term of the FP32 multiplier's last carry-save stage, two nets of
+the criterion's narrow multiplier and the magnitude adder's alignment
+distances from 32 to 272, where one of the distance bits 5 to 8 alone drops
+the smaller square. Each criterion record
+sits at a level boundary with an ETA of its own, as the squarer's records
+do. The generator finds no record for a missed or phantom sticky bit of
+mantissa bits 21 to 23, nor for bit 22 counted early at bit + 2, and prints
+those cases. At bit + 3 a bit counted early is the sticky bit anyway.
+
+The ``commit`` run ends with three commits while ``clk_core`` runs at
+100 ns, slower than ``clk_ring``, each followed at once by an ETA write that
+must wait for the next commit. A request that is not held until it is
+acknowledged can then fall between two ``clk_core`` edges, and transfer
+registers that follow the ring side after a commit are captured with the
+later write. The two clocks are asynchronous, so the handshake must work at
+any ratio, but at 10 ns the core sees every request and captures within
+three of its cycles, and the same sequence at 10 ns passes with each of
+these faults. The ``reset_ring`` run raises ``test_mode`` with ``scan_en`` low, as in scan
+capture, during a ring reset, and expects the node to serve a packet whose
+command word it samples at the first ``clk_ring`` edge, because
+``test_mode`` holds the reset released with no synchronizer. It then ends
+ring resets with ``test_mode`` before any ``clk_ring`` edge, at eight points
+of the counter handshake, and expects a ``PARTICLES`` read in the next cycle
+to return zero, because the reset drops the counter request and clears the
+copy. Every idle ring cycle now carries a random ``first`` flag and random
+data with ``ring_in_valid`` low, which no node may take as a word, and the
+bench compares ``ring_out_first`` only on valid words.
+
+With these checks
+``signoff run signoff/hcu_lane.toml --only mutants --seed 2 -j 4`` and the
+same with ``--seed 3`` each catch 29 of 30, and 19 of 20 in control logic,
+and the default draw (no ``--seed``) still catches 30 of 30 and 19 of 20.
+``--only bench`` passes 16 of 16 items, ``--only gatesim`` 24 of 24, and
+``--only coverage`` reaches 98.72% of lines and 98.29% of branches. None of
+these runs has a run record. The sign-off command's proof of the first
+``--seed 2`` survivor below finished in one run and not in another. When it
+finishes, the draw takes a compare constant of adder 1's sticky logic in its
+place (bit 8 counted from a shift of 10), which the records counted early
+at bit + 2 catch, and the score is the same. The four survivors change no
+output that a test can reach:
+
+- Multiplier 0's operand clock gate with its test enable inverted
+  (``--seed 2``) stays open in the func mode, as adder 0's does in the
+  default draw. Every product is issued in the cycle after a load of its own
+  operands and read three cycles later (``rtl/hcu_corrector.sv`` lines 360
+  to 414), so the register's extra loads are never read. In the test mode
+  the gate follows its enable, which again changes only unread values. In
+  the shift mode it would stop that register's shifts, which the scan shift
+  simulation through every chain finds (``tests/cases/scan_gate_test_enable.sed``
+  is that fault on another gate).
+- ``core_load`` held at 1 (``--seed 2``) makes the core load ``core_set``
+  at every change of ``block_time`` and in every cycle before
+  ``config_ready`` rises. ``core_set`` differs from the set in use only
+  from a capture until the set is applied, while ``core_load`` or
+  ``waiting`` is high, or after a core reset, while ``config_ready`` is low
+  and no record can enter (``rtl/hcu_lane_ring.sv``, active set). The extra
+  loads therefore write the set in use.
+- Bit 24 of the FP32 multiplier's rounded significand held at 0
+  (``--seed 3``) matters only for a product whose kept significand is all
+  ones and rounds up. The multiplier takes C times K30 and S1 times K24 or
+  K6. No significand times 0xAAAAAB (K24 and K6) does that, and with
+  0x888889 (K30) only 0xEFFFFF does, which C = 6w never has. Its
+  significand is 3m/2 or 3m/4 of the significand m of w, rounded to even,
+  and the only multiple of three next to 2 x 0xEFFFFF is
+  0x1DFFFFD = 3 x 0x9FFFFF, a tie that rounds to 0xEFFFFE.
+- Bit 26 of the ``PARTICLES`` counter held at 0 (``--seed 3``) first shows
+  after 2^26 insertions, 8.05 s of ``clk_core`` at one particle every 12
+  cycles, and the counter has no load.
 
 The lane bench measures ``latency_cycles`` on an idle lane and
 ``interval_cycles`` over 64 back-to-back particles. The top bench acts as
@@ -1622,9 +1791,7 @@ Known weaknesses
 * The post-route ECO closes the top from -1.628 ns extracted after
   detailed routing, and the setup repair aims 0.45 ns above zero for the
   nets that it routes again. It has closed one routed top so far.
-* Another draw of mutants (``signoff run ... --only mutants --seed 2``)
-  scores 24 of 30 at the top, under the 85% bar. Its survivors are an
-  adder's exponent carry on a rounding carry, the top bit of the step
-  exponent, which every bench set holds at 1, the corrector's scale
-  overflow branch, a bank's write enable, a clock gate's test enable and two
-  ring counter controls.
+* The top's other draws of mutants (``--seed 2`` and ``--seed 3``) pass
+  their bars with seven survivors, which Verification shows no test within
+  the interface can reach. Two of them rest on the fixed clocks or on
+  outputs that the interface leaves open for an overflowing record.

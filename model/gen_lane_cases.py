@@ -394,19 +394,21 @@ def make_workload(rng):
 
 
 def add_group(case, rng, config, block_time, count, index, alternative):
-    """A group whose every record gives another output under the alternative set."""
+    """A group whose every record gives another output under the alternative set, or under each
+    of a list of sets whose ETAs are all on one side of the group's."""
+    alternatives = alternative if isinstance(alternative, list) else [alternative]
     case.start_group(config, block_time)
 
     # Aim the criterion between the two sets, so that a change of ETA alone moves the new level.
-    lower = model.fp_value(alternative.eta) > model.fp_value(config.eta)
+    lower = model.fp_value(alternatives[0].eta) > model.fp_value(config.eta)
     for _ in range(count):
         for _ in range(50):
             level = rng.randint(1, 14)
             shift = -1 if lower else rng.randint(0, 1)
             result = try_add(case, index, level, lambda: physical_record(rng, config, level, shift))
             beats = case.entries[-1][5]
-            other = model.lane_record(alternative, block_time, level, beats)
-            if other["beats"] != result["beats"] or other["level"] != result["level"]:
+            others = [model.lane_record(other, block_time, level, beats) for other in alternatives]
+            if all(other["beats"] != result["beats"] or other["level"] != result["level"] for other in others):
                 break
             case.entries.pop()
         else:
@@ -415,8 +417,15 @@ def add_group(case, rng, config, block_time, count, index, alternative):
     return index
 
 
-def make_commit(rng):
-    case = CaseFile("commit", "Sets A, B, B and C, where C is B with a new ETA")
+def late_eta(config):
+    """The set with ETA divided by 64, as the commit run writes it right after COMMIT."""
+    return model.LaneConfig(config.eta - (6 << 23), config.level_min, config.level_max,
+                            config.pos_scale, config.vel_scale, config.step_exp)
+
+
+def make_commit(rng, slow_rng):
+    case = CaseFile("commit", "Sets A, B, B and C, where C is B with a new ETA, then sets D, E and F "
+                              "committed with clk_core slower than clk_ring")
     set_a = model.LaneConfig(eta=fp32(0.004), level_min=1, level_max=13, pos_scale=30, vel_scale=28, step_exp=-18)
     set_b = model.LaneConfig(eta=fp32(0.03), level_min=0, level_max=14, pos_scale=36, vel_scale=34, step_exp=-14)
     set_c = model.LaneConfig(eta=fp32(0.0005), level_min=0, level_max=14, pos_scale=36, vel_scale=34, step_exp=-14)
@@ -424,7 +433,17 @@ def make_commit(rng):
     index = add_group(case, rng, set_a, 0x0020, 24, index, set_b)
     index = add_group(case, rng, set_b, 0x0040, 12, index, set_a)
     index = add_group(case, rng, set_b, 0x0060, 12, index, set_c)
-    add_group(case, rng, set_c, 0x0080, 12, index, set_b)
+    index = add_group(case, rng, set_c, 0x0080, 12, index, set_b)
+
+    # Each of these records differs under the set before and under its own set with the ETA
+    # that is written right after COMMIT, so a lost commit and a late capture both show.
+    set_d = model.LaneConfig(eta=fp32(0.02), level_min=1, level_max=13, pos_scale=30, vel_scale=30, step_exp=-16)
+    set_e = model.LaneConfig(eta=fp32(0.05), level_min=0, level_max=15, pos_scale=34, vel_scale=36, step_exp=-15)
+    set_f = model.LaneConfig(eta=fp32(0.01), level_min=2, level_max=12, pos_scale=32, vel_scale=32, step_exp=-17)
+    previous = set_c
+    for config, block_time in ((set_d, 0x00A0), (set_e, 0x00C0), (set_f, 0x00E0)):
+        index = add_group(case, slow_rng, config, block_time, 4, index, [previous, late_eta(config)])
+        previous = config
     return case
 
 
@@ -722,11 +741,608 @@ def add_rounding_carries(case, rng, index):
     return index
 
 
-def make_arithmetic(rng):
-    case = CaseFile("arithmetic", "Each squarer term at a level boundary, and rounding carries through runs "
-                                  "of ones in the constant products")
+# Structural forms of the lane's arithmetic units. Each gives the model's results bit for bit
+# (check_structural tests that), and each can read one bit of one of its nets wrongly, so that
+# a record can be aimed at a net that ordinary data rarely exercises. A fault is
+# (site, part, bit, value) with value 0, 1 or "invert". Sites and parts follow the RTL's
+# expressions: (("partial", 0), "yx", 9, 1) reads bit 9 of the second input of the last
+# carry-save stage as 1 in the AND term of its first two inputs.
+
+MASK48 = (1 << 48) - 1
+MASK34 = (1 << 34) - 1
+
+
+def faulted(value, site, fault, part):
+    if fault is None or fault[0] != site or fault[1] != part:
+        return value
+    bit, kind = fault[2], fault[3]
+    if kind == "invert":
+        return value ^ 1 << bit
+    if kind:
+        return value | 1 << bit
+    return value & ~(1 << bit)
+
+
+def carry_save(x, y, z, site, fault, mask):
+    """Sum and shifted carry of one carry-save stage. Parts: 'x', 'y' and 'z' for an input,
+    'pair' for x ^ y, 'sum' and 'carry' for the outputs, and 'xy', 'yx', 'xz', 'zx', 'yz' and
+    'zy' for the first-named input inside one AND term of the carry."""
+    x = faulted(x, site, fault, "x")
+    y = faulted(y, site, fault, "y")
+    z = faulted(z, site, fault, "z")
+    pair = faulted(x ^ y, site, fault, "pair")
+    total = faulted(pair ^ z, site, fault, "sum")
+    terms = ((faulted(x, site, fault, "xy") & faulted(y, site, fault, "yx"))
+             | (faulted(x, site, fault, "xz") & faulted(z, site, fault, "zx"))
+             | (faulted(y, site, fault, "yz") & faulted(z, site, fault, "zy")))
+    carry = faulted((terms << 1) & mask, site, fault, "carry")
+    return total & mask, carry
+
+
+def carry_save_tree(rows, stages, fault, mask):
+    """Reduction in the RTL's grouping: each stage takes its vectors three at a time, and a
+    leftover vector passes to the next stage."""
+    vectors = rows
+    for name in stages:
+        groups = len(vectors) // 3
+        reduced = []
+        for k in range(groups):
+            x, y, z = vectors[3 * k:3 * k + 3]
+            reduced.extend(carry_save(x, y, z, (name, k), fault, mask))
+        vectors = reduced + vectors[3 * groups:]
+    return vectors
+
+
+def booth_multiples(a_mantissa, b_mantissa, count, width, fault):
+    """Radix-4 Booth multiples of a from the digits of b. Site ('multiple', i), parts 'one' and
+    'two' for the two terms and 'multiple' for their OR."""
+    multiples = []
+    negatives = []
+    for i in range(count):
+        triple = ((b_mantissa << 1) >> (2 * i)) & 7
+        one = ((triple >> 1) ^ triple) & 1
+        two = int(triple in (0b100, 0b011))
+        site = ("multiple", i)
+        one_term = faulted(a_mantissa if one else 0, site, fault, "one")
+        two_term = faulted(a_mantissa << 1 if two else 0, site, fault, "two")
+        multiple = faulted(one_term | two_term, site, fault, "multiple")
+        multiples.append(multiple & ((1 << width) - 1))
+        negatives.append(triple >> 2)
+    return multiples, negatives
+
+
+def fp_mul_structural(a, b, fault=None):
+    """hcu_fp_mul on FP32 words."""
+    field_a = (a >> 23) & 0xFF
+    field_b = (b >> 23) & 0xFF
+    multiples, negatives = booth_multiples((a & 0x7FFFFF) | 0x800000, (b & 0x7FFFFF) | 0x800000, 13, 25, fault)
+    fields = [(multiples[i] ^ (0x3FFFFFF if negatives[i] else 0)) & 0x3FFFFFF for i in range(12)]
+    rows = [fields[0] | negatives[0] << 26 | negatives[0] << 27 | (1 - negatives[0]) << 28]
+    for k in range(29, 48, 2):
+        rows[0] |= 1 << k
+    for i in range(1, 12):
+        row = fields[i] << (2 * i) | negatives[i - 1] << (2 * i - 2)
+        if i < 11:
+            row |= (1 - negatives[i]) << (2 * i + 26)
+        rows.append(row)
+    rows.append((multiples[12] & 0xFFFFFF) << 24 | negatives[11] << 22)
+    rows = [row & MASK48 for row in rows]
+    stages = ("level_1", "level_2", "level_3", "level_4", "partial")
+    partial_sum, partial_carry = carry_save_tree(rows, stages, fault, MASK48)
+
+    # bits 21 to 0 give only the carry into bit 22 and the sticky bit
+    low = (1 << 22) - 1
+    carry_in = ((partial_sum & low) + (partial_carry & low)) >> 22
+    low_or = ((partial_sum | partial_carry) & (low >> 1)) << 1
+    sticky_low = ((partial_sum ^ partial_carry) & low) != low_or
+    upper = ((partial_sum >> 22) + (partial_carry >> 22) + carry_in) & ((1 << 26) - 1)
+
+    # normalization and rounding to nearest even
+    if upper >> 25:
+        mantissa = upper >> 2
+        guard = (upper >> 1) & 1
+        sticky = (upper & 1) | sticky_low
+    else:
+        mantissa = (upper >> 1) & 0xFFFFFF
+        guard = upper & 1
+        sticky = sticky_low
+    rounded = mantissa + (guard & (sticky | (mantissa & 1)))
+    exponent = field_a + field_b - 127 + (upper >> 25) + (rounded >> 24)
+    sign = (a ^ b) >> 31
+    if field_a == 0 or field_b == 0 or exponent < 1:
+        return sign << 31
+    if exponent > 254:
+        return sign << 31 | model.INFINITY
+    return sign << 31 | exponent << 23 | (rounded & 0x7FFFFF)
+
+
+class Unusable(ValueError):
+    """A faulted narrow result that no longer has the narrow form, which the search skips."""
+
+
+def narrow_mul_structural(a, b, fault=None):
+    """hcu_narrow_mul on narrow values, a being the RTL's operand a (b gives the digits)."""
+    a_mantissa = 0 if a is None else a[0]
+    b_mantissa = 0 if b is None else b[0]
+    multiples, negatives = booth_multiples(a_mantissa, b_mantissa, 9, 18, fault)
+    fields = [(multiples[i] ^ (0x7FFFF if negatives[i] else 0)) & 0x7FFFF for i in range(8)]
+    rows = [fields[0] | negatives[0] << 19 | negatives[0] << 20 | (1 - negatives[0]) << 21]
+    for k in range(22, 34, 2):
+        rows[0] |= 1 << k
+    for i in range(1, 8):
+        rows.append(fields[i] << (2 * i) | (1 - negatives[i]) << (2 * i + 19) | negatives[i - 1] << (2 * i - 2))
+    rows.append(multiples[8] << 16 | negatives[7] << 14)
+    rows = [row & MASK34 for row in rows]
+    partial_sum, partial_carry = carry_save_tree(rows, ("level_1", "level_2", "level_3", "partial"), fault, MASK34)
+    product = (partial_sum + partial_carry) & MASK34
+    mantissa = product >> 17 if product >> 33 else (product >> 16) & 0x1FFFF
+    if a is None or b is None:
+        if mantissa:
+            raise Unusable("a zero operand with a product")
+        return None
+    if not mantissa >> 16:
+        raise Unusable("a product without its leading one")
+    return (mantissa, a[1] + b[1] + (product >> 33))
+
+
+def narrow_add_structural(a, b, fault=None):
+    """hcu_narrow_add, a being the RTL's operand a, with 10-bit distances. Sites
+    ('distance_a', 0) and ('distance_b', 0), part 'far' for the distance as the test of its
+    bits 9 to 5 reads it."""
+    a_mantissa, a_exponent = (0, 0) if a is None else a
+    b_mantissa, b_exponent = (0, 0) if b is None else b
+    b_first = (b_mantissa >> 16) and (not a_mantissa >> 16 or b_exponent > a_exponent)
+    distance_a = (b_exponent - a_exponent) % 1024
+    distance_b = (a_exponent - b_exponent) % 1024
+    far_a = faulted(distance_a, ("distance_a", 0), fault, "far") >> 5
+    far_b = faulted(distance_b, ("distance_b", 0), fault, "far") >> 5
+    shifted_a = 0 if far_a else a_mantissa >> (distance_a & 31)
+    shifted_b = 0 if far_b else b_mantissa >> (distance_b & 31)
+    if b_first:
+        total, exponent = b_mantissa + shifted_a, b_exponent
+    else:
+        total, exponent = a_mantissa + shifted_b, a_exponent
+    if total >> 17:
+        total >>= 1
+        exponent += 1
+    if total == 0:
+        return None
+    return (total, exponent)
+
+
+def aligned_sum(a, b, subtract, fault=None):
+    """hcu_fp_add on FP32 words. The smaller operand is shifted by the exponent difference (at
+    most 31) with guard, round and sticky bits, its mantissa bit i joining the sticky bit when
+    the shift exceeds i + 3. The fault (side, bit, kind) is on bit `bit` of the smaller operand
+    when it is operand `side` ('a' or 'b'): 'missed' leaves the bit out of the sticky bit,
+    'early' counts it whatever the shift, 'phantom' counts it as one once the shift exceeds
+    bit + 3."""
+    field_a = (a >> 23) & 0xFF
+    field_b = (b >> 23) & 0xFF
+    mantissa_a = (a & 0x7FFFFF) | 0x800000 if field_a else 0
+    mantissa_b = (b & 0x7FFFFF) | 0x800000 if field_b else 0
+    sign_b = (b >> 31) ^ subtract
+    if (b & 0x7FFFFFFF) > (a & 0x7FFFFFFF):
+        side, large_sign, large_field, large = "a", sign_b, field_b, mantissa_b
+        small_sign, small = a >> 31, mantissa_a
+        distance = (field_b - field_a) & 0xFF
+    else:
+        side, large_sign, large_field, large = "b", a >> 31, field_a, mantissa_a
+        small_sign, small = sign_b, mantissa_b
+        distance = (field_a - field_b) & 0xFF
+    shift = 31 if distance >> 5 else distance
+
+    aligned = (small << 3) >> shift
+    for bit in range(24):
+        value = small >> bit & 1
+        counted = shift > bit + 3
+        if fault is not None and fault[:2] == (side, bit):
+            if fault[2] == "missed":
+                counted = False
+            elif fault[2] == "early":
+                counted = True
+            else:
+                value = 1
+        if counted and value:
+            aligned |= 1
+
+    total = (large << 3) - aligned if large_sign != small_sign else (large << 3) + aligned
+    if total == 0:
+        return 0
+    zeros = 28 - total.bit_length()
+    normalized = total << zeros
+    exponent = large_field + 1 - zeros
+    mantissa = normalized >> 4
+    guard = (normalized >> 3) & 1
+    sticky = (normalized & 7) != 0
+    rounded = mantissa + (guard & (sticky | (mantissa & 1)))
+    if rounded >> 24:
+        exponent += 1
+    if exponent < 1:
+        return large_sign << 31
+    if exponent > 254:
+        return large_sign << 31 | model.INFINITY
+    return large_sign << 31 | exponent << 23 | (rounded & 0x7FFFFF)
+
+
+# The corrector's sums on the two FP32 adders, with the RTL's operand order, as in the
+# specification's slot table.
+SUM_ADDER = {"A": 0, "u": 1, "w": 0, "d": 1, "S1": 1}
+
+
+def faulty_axis(config, level, position, velocity, a0, j0, a1, j1, fault):
+    """One axis of the corrector, as hcu_model.correct_axis, with fault = (unit, detail) where
+    unit is 'adder0', 'adder1' or 'mul'."""
+    unit, detail = fault if fault is not None else (None, None)
+
+    def add(name, a, b, subtract=0):
+        return aligned_sum(a, b, subtract, detail if unit == f"adder{SUM_ADDER[name]}" else None)
+
+    def mul(a, constant):
+        return fp_mul_structural(a, constant, detail if unit == "mul" else None)
+
+    e = config.step_exp + level
+    steps = {"J0": model.fp_scale(j0, e), "J1": model.fp_scale(j1, e)}
+    steps["A"] = add("A", a0, a1, 1)
+    steps["u"] = add("u", steps["J1"], steps["J0"])
+    steps["w"] = add("w", model.fp_scale(steps["A"], 1), steps["u"])
+    steps["d"] = add("d", steps["J1"], steps["J0"], 1)
+    steps["C"] = model.fp_mul(steps["w"], model.FP_SIX)
+    steps["S1"] = add("S1", steps["d"], model.fp_scale(steps["C"], -1))
+    steps["px"] = mul(steps["S1"], model.FP_K24)
+    steps["qx"] = mul(steps["C"], model.FP_K30)
+    steps["pv"] = mul(steps["S1"], model.FP_K6)
+    steps["qv"] = model.fp_scale(steps["C"], -3)
+    for word in steps.values():
+        model.fp_fields(word)
+    position_shift = 2 * e + config.pos_scale
+    velocity_shift = e + config.vel_scale
+    new_position = position + model.fix(steps["px"], position_shift) - model.fix(steps["qx"], position_shift)
+    new_velocity = velocity + model.fix(steps["pv"], velocity_shift) - model.fix(steps["qv"], velocity_shift)
+    return new_position & MASK64, new_velocity & MASK64, steps
+
+
+def faulty_criterion(eta, level, a1, j1_scaled, s1, c, fault):
+    """hcu_model.criterion with fault = (unit, detail), unit 'magnitude_add', 'ratio_add' or
+    'narrow_mul'. Operand a of each unit is the RTL's: the partial sum in a magnitude, the root
+    in num and den, and a2, j2 or ETA in the products."""
+    unit, detail = fault if fault is not None else (None, None)
+
+    def add(a, b, name):
+        return narrow_add_structural(a, b, detail if unit == name else None)
+
+    def mul(a, b):
+        return narrow_mul_structural(a, b, detail if unit == "narrow_mul" else None)
+
+    def magnitude(words):
+        squares = [model.narrow_mul(model.narrow(w), model.narrow(w)) for w in words]
+        return add(add(squares[0], squares[1], "magnitude_add"), squares[2], "magnitude_add")
+
+    squares = {"a2": magnitude(a1), "j2": magnitude(j1_scaled), "s2": magnitude(s1), "c2": magnitude(c)}
+    nonzero = [value[1] for value in squares.values() if value is not None]
+    largest = max(nonzero) if nonzero else 0
+    for name, value in squares.items():
+        if value is not None:
+            squares[name] = (value[0], value[1] - largest)
+    num = add(model.narrow_sqrt(mul(squares["a2"], squares["s2"])), squares["j2"], "ratio_add")
+    den = add(model.narrow_sqrt(mul(squares["j2"], squares["c2"])), squares["s2"], "ratio_add")
+    if den is None:
+        return math.inf
+    scaled = mul(model.narrow(eta), num)
+    if num is None or scaled is None:
+        return -math.inf
+    return level + model.narrow_div(scaled, den)[1] // 2
+
+
+def faulty_record(config, block_time, level, beats, fault=None):
+    """Output beats and new level of a record, as hcu_model.lane_record, with one fault."""
+    fixed = [beats[b] >> (64 * k) & MASK64 for b in range(3) for k in range(2)]
+    words = [model.fp_word(beats, k) for k in range(12)]
+    a0, j0, a1, j1 = words[0:3], words[3:6], words[6:9], words[9:12]
+    corrector_fault = fault if fault is not None and fault[0] in ("adder0", "adder1", "mul") else None
+    criterion_fault = fault if fault is not None and corrector_fault is None else None
+    axes = [faulty_axis(config, level, fixed[n], fixed[3 + n], a0[n], j0[n], a1[n], j1[n], corrector_fault)
+            for n in range(3)]
+    steps = [axis[2] for axis in axes]
+    target = faulty_criterion(config.eta, level, a1, [s["J1"] for s in steps], [s["S1"] for s in steps],
+                              [s["C"] for s in steps], criterion_fault)
+    fixed_out = [axis[0] for axis in axes] + [axis[1] for axis in axes]
+    out = [fixed_out[2 * b] | fixed_out[2 * b + 1] << 64 for b in range(3)]
+    return out, model.new_level(level, target, config.level_min, config.level_max, block_time)
+
+
+def check_structural(rng):
+    """Without a fault the structural forms give the model's records."""
+    for _ in range(300):
+        config = random_config(rng)
+        level = rng.randrange(16)
+        beats = mixed_record(rng, config, level)()
+        try:
+            expected = model.lane_record(config, 0, level, beats)
+        except (model.OutsideSpecification, OverflowError):
+            continue
+        if faulty_record(config, 0, level, beats) != (expected["beats"][:3], expected["level"]):
+            raise RuntimeError("the structural forms differ from the model")
+
+
+# Records aimed at single nets. Those for the corrector's units use the set of the rounding
+# carries, whose fixed-point shifts keep every bit of the products, three axes a record. Those
+# for the criterion's units each get an ETA that puts the record at a level boundary, on the
+# side where the net moves the new level.
+
+def sticky_axis(rng, adder, side, bit, kind, offset):
+    """Words (a0, j0, a1, j1) of one axis whose first sum on the adder depends on the sticky bit
+    of one mantissa bit of the smaller operand, or None.
+
+    For 'missed' and 'early' the bit is the lowest one set and the shift is bit + offset. A
+    missed bit is tried at a shift of bit + 4, where it alone makes the sticky bit. A bit counted
+    early is tried at bit + 1, where it is the guard bit with nothing below it, and at bit + 2,
+    where it is the round bit and shows only when a subtraction loses a binade, so the larger
+    operand's significand is then taken just above one. At bit + 3 it is the sticky bit anyway.
+    For 'phantom' the bit is clear, the shift exceeds bit + 3 and no set bit is shifted out. The
+    first sum is A = a0 - a1 on adder 0 (j0 and j1 zero) and u = J1 + J0 on adder 1 (a0 equal
+    to a1)."""
+    e = CARRY_CONFIG.step_exp + CARRY_LEVEL
+    fault = (side, bit, kind)
+    for _ in range(1000 if offset != 2 else 4000):
+        large_fraction = rng.getrandbits(23)
+        if kind == "phantom":
+            shift = rng.randint(bit + 4, 31)
+            fraction = (rng.getrandbits(23) >> (shift - 3) << (shift - 3)) & ~(1 << bit) & 0x7FFFFF
+        else:
+            shift = bit + offset
+            fraction = ((rng.getrandbits(23) >> bit << bit) | 1 << bit) & 0x7FFFFF
+            if offset == 2:
+                large_fraction >>= rng.randint(8, 23)
+        large_field = rng.randint(120, 134)
+        large = rng.getrandbits(1) << 31 | large_field << 23 | large_fraction
+        small = rng.getrandbits(1) << 31 | (large_field - shift) << 23 | fraction
+        if bit == 23 and kind == "phantom":
+            small = rng.getrandbits(1) << 31
+        a, b = (large, small) if side == "b" else (small, large)
+        subtract = 1 if adder == 0 else 0
+        if aligned_sum(a, b, subtract) == aligned_sum(a, b, subtract, fault):
+            continue
+        if adder == 0:
+            words = (a, 0, b, 0)
+        else:
+            same = rng.getrandbits(1) << 31 | rng.randint(120, 134) << 23 | rng.getrandbits(23)
+            words = (same, model.fp_scale(b, -e), same, model.fp_scale(a, -e))
+            if model.fp_scale(words[1], e) != b or model.fp_scale(words[3], e) != a:
+                continue
+
+        # the changed sum must reach the corrected position or velocity
+        try:
+            right = faulty_axis(CARRY_CONFIG, CARRY_LEVEL, 0, 0, *words, None)
+            wrong = faulty_axis(CARRY_CONFIG, CARRY_LEVEL, 0, 0, *words, (f"adder{adder}", fault))
+        except model.OutsideSpecification:
+            continue
+        if right[:2] != wrong[:2]:
+            return words
+    return None
+
+
+def product_axis(rng, constant, fault):
+    """Words of one axis whose product of C (for K30) or S1 (for K24 and K6) the multiplier
+    fault changes, or None. Half the candidates put the exact product's bits 21 to 0 near the
+    carry into bit 22, which is where faults in the low columns show."""
+    name = "qx" if constant == model.FP_K30 else "px and pv"
+    factor = (constant & 0x7FFFFF) | 0x800000
+    inverse = pow(factor, -1, 1 << 22)
+    for _ in range(20000):
+        if rng.getrandbits(1):
+            significand = 1 << 23 | rng.getrandbits(23)
+        else:
+            reach = rng.randint(1, 1 << rng.randint(0, 21))
+            residue = (-reach if rng.getrandbits(1) else reach) % (1 << 22)
+            significand = (residue * inverse) % (1 << 22) | rng.randint(2, 3) << 22
+        word = 127 << 23 | (significand & 0x7FFFFF)
+        if fp_mul_structural(word, constant) == fp_mul_structural(word, constant, fault):
+            continue
+        words = carry_axis(rng, name, significand)
+        if words is None:
+            continue
+        right = faulty_axis(CARRY_CONFIG, CARRY_LEVEL, 0, 0, *words, None)
+        wrong = faulty_axis(CARRY_CONFIG, CARRY_LEVEL, 0, 0, *words, ("mul", fault))
+        if right[:2] != wrong[:2]:
+            return words
+    return None
+
+
+def add_corrector_faults(case, rng, index, faults):
+    """Records for faults of the corrector's units, three axes a record, in one group."""
+    axes = []
+    for fault, words, case_name in faults:
+        if words is None:
+            print(f"  no axis shows {fault[0]} {fault[1]}{case_name}")
+            continue
+        axes.append((fault, words))
+    rng.shuffle(axes)
+    case.start_group(CARRY_CONFIG, rng.getrandbits(16))
+    for start in range(0, len(axes), 3):
+        chosen = axes[start:start + 3]
+        while len(chosen) < 3:
+            chosen.append((None, (0, 0, 0, 0)))
+        vectors = [[words[k] for _, words in chosen] for k in range(4)]
+        beats = model.pack_record([rng.getrandbits(64) for _ in range(3)], [rng.getrandbits(64) for _ in range(3)],
+                                  *vectors)
+        result = case.add(index, CARRY_LEVEL, beats)
+        for fault, _ in chosen:
+            if fault is None:
+                continue
+            if faulty_record(CARRY_CONFIG, case.block_time, CARRY_LEVEL, beats, fault)[0] == result["beats"][:3]:
+                raise RuntimeError(f"record {index}: {fault} does not reach the output")
+        index += 1
+    return index
+
+
+def boundary_group(case, rng, index, level, beats, fault):
+    """Place the record at a level boundary of the criterion with its own ETA, on the side where
+    the fault moves the new level, and add it. Returns the next index, or None if no side does."""
+    config = CARRY_CONFIG
+    try:
+        verdict = model.lane_record(config, 0, level, beats)["criterion"]
+    except (model.OutsideSpecification, OverflowError):
+        return None
+    if verdict["num"] is None or verdict["den"] is None:
+        return None
+    for bound in rng.sample([0, 2], 2):
+        def exponent_of_q(key):
+            eta = model.narrow(eta_word_at(key, rng))
+            return model.narrow_div(model.narrow_mul(eta, verdict["num"]), verdict["den"])[1]
+
+        low = 0
+        high = 128 * 65536 - 1
+        if exponent_of_q(low) >= bound or exponent_of_q(high) < bound:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if exponent_of_q(middle) >= bound:
+                high = middle
+            else:
+                low = middle
+        block_time = (rng.getrandbits(15) << (level + 1) | 1 << (level + 1)) & 0xFFFF
+        for key in (high, low):
+            pair_config = model.LaneConfig(eta_word_at(key, rng), 0, 15, config.pos_scale,
+                                           config.vel_scale, config.step_exp)
+            try:
+                right = model.lane_record(pair_config, block_time, level, beats)
+                wrong = faulty_record(pair_config, block_time, level, beats, fault)
+            except (Unusable, model.OutsideSpecification, OverflowError):
+                continue
+            if wrong[1] != right["level"]:
+                case.start_group(pair_config, block_time)
+                case.add(index, level, beats)
+                return index + 1
+    return None
+
+
+def criterion_record(rng, a1_words, z0):
+    """A record whose only acceleration change is z0 on the z axis and whose only jerk is a tiny
+    j1 on the x axis, so that S1 is about (0, 0, 6 z0), C about 2 S1 and q about
+    ETA sqrt(a2 s2) / s2. The jerk keeps j2 from zero, because a faulted multiplier can make
+    something of a zero operand that the model cannot follow."""
+    a0 = list(a1_words)
+    a0[2] = z0
+    field = (z0 >> 23) & 0xFF
+    tiny_field = field - 30 - CARRY_CONFIG.step_exp - CARRY_LEVEL
+    tiny = rng.getrandbits(1) << 31 | tiny_field << 23 | rng.getrandbits(23)
+    return model.pack_record([rng.getrandbits(64) for _ in range(3)], [rng.getrandbits(64) for _ in range(3)],
+                             a0, [0, 0, 0], list(a1_words), [tiny, 0, 0])
+
+
+def square_root_words(rng, mantissa):
+    """FP32 words whose narrow square has the given mantissa, if any."""
+    for wide in (0, 1):
+        root = math.isqrt(mantissa << (16 + wide))
+        for candidate in (root, root + 1):
+            if 1 << 16 <= candidate < 1 << 17 and model.narrow_mul((candidate, 0), (candidate, 0))[0] == mantissa:
+                sign = rng.getrandbits(1) << 31
+                field = rng.randint(110, 144) << 23
+                return sign | field | (candidate - (1 << 16)) << 7 | rng.getrandbits(7)
+    return None
+
+
+def narrow_product_record(rng, fault):
+    """Records of criterion_record's form whose product a2 s2 the narrow multiplier fault
+    changes. Most candidates take a2 so that the exact product's dropped bits are near a carry
+    into the kept ones, which is where faults in the low columns show."""
+    for _ in range(100000):
+        z0 = rng.getrandbits(1) << 31 | rng.randint(110, 144) << 23 | rng.getrandbits(23)
+        s1 = model.correct_axis(CARRY_CONFIG, CARRY_LEVEL, 0, 0, z0, 0, 0, 0)[2]["S1"]
+        s2 = model.narrow_mul(model.narrow(s1), model.narrow(s1))
+        x = rng.getrandbits(1) << 31 | rng.randint(110, 144) << 23 | rng.getrandbits(23)
+        if rng.random() < 0.8:
+            dropped = 16 + rng.getrandbits(1)
+            odd = (s2[0] & -s2[0]).bit_length() - 1
+            reach = 1 << rng.randint(1, 12)
+            residue = (rng.randint(-reach, reach) >> odd << odd) % (1 << dropped)
+            modulus = 1 << (dropped - odd)
+            start = (residue >> odd) * pow(s2[0] >> odd, -1, modulus) % modulus
+            lowest = -(-((1 << 16) - start) // modulus)
+            highest = ((1 << 17) - 1 - start) // modulus
+            if lowest <= highest:
+                x = square_root_words(rng, start + rng.randint(lowest, highest) * modulus) or x
+        a2 = model.narrow_mul(model.narrow(x), model.narrow(x))
+        try:
+            if narrow_mul_structural(a2, s2) == narrow_mul_structural(a2, s2, fault):
+                continue
+        except Unusable:
+            continue
+        yield criterion_record(rng, [x, 0, 0], z0)
+
+
+def distance_record(rng, fault):
+    """Records of criterion_record's form whose first magnitude sum, x^2 + y^2 of a1, has its
+    exponents apart by a distance whose bits 9 to 5 hold only the faulted one, with bits 4 to 0
+    small, so that the fault adds the smaller square to the larger instead of nothing."""
+    side = fault[0][0]
+    bit = fault[2]
+    for _ in range(100000):
+        apart = (1 << (bit - 1)) + rng.randint(0, 1)
+        base = rng.randint(40, 214 - apart)
+        small = rng.getrandbits(1) << 31 | base << 23 | rng.getrandbits(23)
+        large = rng.getrandbits(1) << 31 | (base + apart) << 23 | rng.getrandbits(23)
+        x, y = (small, large) if side == "distance_a" else (large, small)
+        square_x = model.narrow_mul(model.narrow(x), model.narrow(x))
+        square_y = model.narrow_mul(model.narrow(y), model.narrow(y))
+        if narrow_add_structural(square_x, square_y) == narrow_add_structural(square_x, square_y, fault):
+            continue
+        z0 = rng.getrandbits(1) << 31 | (base + apart - rng.randint(0, 8)) << 23 | rng.getrandbits(23)
+        yield criterion_record(rng, [x, y, 0], z0)
+
+
+def add_criterion_faults(case, rng, index, faults):
+    """One record for each fault of a criterion unit, at a level boundary."""
+    for fault, source in faults:
+        for count, beats in enumerate(source):
+            level = rng.randint(1, 14)
+            placed = boundary_group(case, rng, index, level, beats, fault)
+            if placed is not None:
+                index = placed
+                break
+            if count > 400:
+                print(f"  no boundary record for {fault[0]} {fault[1]}")
+                break
+        else:
+            print(f"  no record shows {fault[0]} {fault[1]}")
+    return index
+
+
+def add_net_faults(case, rng, index):
+    """Sticky bits of both FP32 adders for every operand side and mantissa bit, a term of the
+    multiplier's last carry-save stage, two nets of the criterion's narrow multiplier and the
+    alignment distances of the magnitude adder."""
+    check_structural(rng)
+    corrector = []
+    for adder in (0, 1):
+        for side in ("b", "a"):
+            for bit in range(24):
+                for kind, offset in (("missed", 4), ("early", 1), ("early", 2), ("phantom", None)):
+                    words = sticky_axis(rng, adder, side, bit, kind, offset)
+                    shift = "" if offset is None else f" at a shift of bit + {offset}"
+                    corrector.append(((f"adder{adder}", (side, bit, kind)), words, shift))
+    for fault in ((("partial", 0), "yx", 9, 1),):
+        for constant in (model.FP_K30, model.FP_K24):
+            corrector.append((("mul", fault), product_axis(rng, constant, fault), ""))
+    index = add_corrector_faults(case, rng, index, corrector)
+
+    criterion = []
+    for fault in ((("multiple", 0), "one", 1, "invert"), (("level_1", 0), "pair", 5, 0)):
+        criterion.append((("narrow_mul", fault), narrow_product_record(rng, fault)))
+    for side in ("distance_a", "distance_b"):
+        for bit in (5, 6, 7, 8):
+            fault = ((side, 0), "far", bit, 0)
+            criterion.append((("magnitude_add", fault), distance_record(rng, fault)))
+    return add_criterion_faults(case, rng, index, criterion)
+
+
+def make_arithmetic(rng, net_rng):
+    case = CaseFile("arithmetic", "Each squarer term at a level boundary, rounding carries through runs "
+                                  "of ones in the constant products, and records aimed at single nets")
     index = add_square_terms(case, rng, 11000)
-    add_rounding_carries(case, rng, index)
+    index = add_rounding_carries(case, rng, index)
+    add_net_faults(case, net_rng, index)
     return case
 
 
@@ -747,10 +1363,10 @@ def main():
         make_limits(rng),
         make_boundary(rng),
         make_workload(rng),
-        make_commit(rng),
+        make_commit(rng, random.Random(arguments.seed + 2)),
         make_reset(rng),
         make_ring(rng),
-        make_arithmetic(random.Random(arguments.seed + 1)),
+        make_arithmetic(random.Random(arguments.seed + 1), random.Random(arguments.seed + 3)),
     ]
     for case in cases:
         case.write(folder)
