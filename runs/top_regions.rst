@@ -195,8 +195,18 @@ latch-up deck takes 4 h 44 min of it on one core over the flat 16.6 mm2
 die, so a top sign-off with the extra rules needs more than five hours.
 The new top below has the same die, lanes and banks' masters, with its
 banks and standard cells moved. Its sign-off was started at 07:40 and its
-decks were still running when this record was written, so the new top's
-DRC has no verdict. Its extra rules are kept.
+decks were still running when that sign-off was stopped. In the next
+session ``signoff run signoff/dinant_hcu.toml --only drc -j 6`` ran on the
+GDS of this record (sha256 1c2985b0...c16910545) with the extra rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 15746 s
+           note: black boxes, not checked inside: hcu_lane (passed in build/signoff/hcu_lane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x16_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Every deck gave 0 markers; the latch-up deck took 15,320 s.
 
 Results
 -------

@@ -15,10 +15,9 @@ checks passed, setup +0.096 ns and hold +0.063 ns (run lane_signoff, commit
 flow, a `clk_ring` trunk and a clock balance after routing (run
 top_regions). Its sign-off passes every check that finished, slack (setup
 and hold in both modes at the slow and fast corners), electrical, clocks,
-LVS, IR drop, power and mutants among them, but the KLayout DRC of the full
-die has no verdict yet: its latch-up deck alone took 4 h 44 min on one
-core on the earlier top, whose DRC passes with the extra rules (run
-top_regions, Top DRC). Flat timing across both levels passes every figure. Every open item
+LVS, IR drop, power and mutants among them, and its KLayout DRC with the
+extra rules passes in a run of its own, 3 of 3 items in 15,746 s (run
+top_regions, Top DRC). Its sign-off was not run whole with one verdict. Flat timing across both levels passes every figure. Every open item
 is in `signoff/pending`.
 
 ## Targets
@@ -40,7 +39,7 @@ is in `signoff/pending`.
 | Top electrical | limits | passes, 19 of 19 items | top_regions |
 | Top die area | 16,900,000 um2 | 16,608,159 um2 (5,763.36 x 2,881.68 um) | floorplan, run top_regions |
 | Top IR drop | 1.5% | 0.07% VDD (0.89 mV), 0.07% VSS (0.81 mV) | top_regions |
-| Top DRC, LVS | clean | **DRC: no verdict** (still running; the earlier top's DRC passes in 4 h 50 min); LVS match, 11 of 11 items | top_regions |
+| Top DRC, LVS | clean | DRC passes with the extra rules (`--only drc`, 15,746 s); LVS match, 11 of 11 items | top_regions |
 | Flat setup, hold | 0 ns | +0.1387 ns, +0.0327 ns | `make flat-timing`, run top_regions |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.225 ns, 0.410 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.548 ns, 0.155 ns | `make flat-timing` |
@@ -71,15 +70,22 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   pictures and the hand-off folder. `make handoff` writes GDS (the top
   with the lanes in it), LEF and Liberty at the slow, typical and fast
   corners of both levels, each level's final netlist and the flat netlist,
-  SPEF by corner, a standalone SDC for each level and mode written from the
-  final database, the partition budgets, the published lane latencies and a
-  manifest. The top takes the lane's views from `LANE_VIEWS_FROM` (default
-  `6_final`, the routed lane).
+  SPEF by corner, a standalone SDC for each level, mode and corner (slow
+  and fast) written from the final database, the partition budgets, the
+  published lane latencies and a manifest. The top takes the lane's views
+  from `LANE_VIEWS_FROM` (default `6_final`, the routed lane).
 - `make budgets` writes the partition budgets (`doc/partition_budgets.csv`
   and the table that the specification includes) from the reports of the
   sign-off runs and flat timing.
-- `make signoff` runs `make backend`, the sign-off command on both levels
-  and the project's own checks. It takes hours and runs outside CI.
+- `make signoff SIGNOFF_RUN=NAME THREADS=8` is the release run: `make
+  backend`, the sign-off command on both levels at the release bars
+  (`--release --record`, each level with its own `--out`), flat timing,
+  the own checks and the four-state check, the partition budgets from this
+  run's reports, and the hand-off again with those budgets, its manifest
+  naming the commit. It takes hours and runs outside CI. At the release
+  bars a top of over 10,000 cells is checked without the kit's extra DRC
+  rules; `make drc-extra` runs them on the same top GDS (over five hours),
+  with the GDS's checksum before and after.
 - The project's own checks, for what the sign-off command does not measure:
   `make scan-shift-lane scan-shift-flat hold-share hold-share-lane
   lane-utilization lane-channels flat-timing`, and each `*-fails` target
@@ -101,14 +107,18 @@ report, a review or a failing test, named in its commit.
 
 ## Known weaknesses
 
-- Another draw of mutants (`signoff run ... --only mutants --seed 2`) gives
-  24 of 30 at the top, under the 85% bar. Its survivors (an adder's
-  exponent carry on a rounding carry, the step exponent's top bit, the
-  corrector's scale overflow branch, a bank's write enable, a clock gate's
-  test enable and two ring counter controls) have no test of their own yet.
-- The hand-off SDCs give the mean clock arrival as a slow-corner figure, so
-  they serve setup at the slow corner; hold at the fast corner needs the
-  committed SDCs with the sign-off command's helpers.
+- Other mutant draws (`signoff run ... --only mutants --seed N -j 4`, no
+  run record): top seed 2 28 of 30 and 20 of 20, seed 3 27 of 30 and 18 of
+  20; lane seeds 2 and 3 29 of 30 and 19 of 20 each. The survivors left are
+  argued in the specification, Verification.
+- The first single `make backend` from a clean clone (d667583, 8 threads)
+  built both levels in 5,874 s, but its lane ended at -0.107 ns setup: the
+  ECO split nets that are over the fanout limit only by antenna diodes.
+  Commit 3d2986c holds such nets out of repair; rebuilt with it, the lane
+  ends at +0.094 ns setup and +0.055 ns hold, and sign-off's slack,
+  electrical and clocks pass on it. The top on that lane was still being
+  rebuilt at landing. The signed-off lane of run lane_signoff predates both
+  ECO changes, so release 1.0 needs the full make signoff.
 - The top's sign-off DRC includes KLayout's extra decks, and its latch-up
   deck runs for 4 h 44 min on one core at this die size, so a top sign-off
   takes more than five hours; see Release.
