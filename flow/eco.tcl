@@ -85,31 +85,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A routed database that meets timing and the electrical limits on its
-# extracted parasitics, with no clock change, goes through unchanged.
-set electrical_file [open $out/reports/5_eco_electrical.txt]
-set electrical_violations [regexp -all {VIOLATED} [read $electrical_file]]
-close $electrical_file
-file delete $out/5_eco_placed.odb $out/reports/5_eco_nets.txt
-if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && $electrical_violations == 0 && $clock_changes == 0} {
-  set report [open $out/reports/5_eco_figures.txt a]
-  puts $report "ECO: none needed; the routed database is written unchanged"
-  close $report
-  write_db $out/5_eco.odb
-  exit
-}
-if {$clock_changes} {
-  eco_figures "after the clock branches, extracted"
-}
-
-# Repair
-# The timer keeps the extracted parasitics. The resizer then has no estimate
-# of its own (EST-0027), so setup repair sizes cells and adds no buffers;
-# slew, capacitance and fanout repair still buffers. With global-route
-# estimates under the extracted parasitics, the resizer's incremental global
-# route stopped with GRT-0229 (an edge usage of 65535) on the lane.
-remove_fillers
-
 # Long nets
 # With the extracted parasitics on a net, repair_design takes the net as
 # repaired without a change (98 nets "repaired" with 2 buffers, and the 47
@@ -117,17 +92,52 @@ remove_fillers
 # top_regions). Each net with a slew or capacitance violation on the
 # extraction first gets a sg13g2_buf_8: midway to its worst load for a slew
 # at a load pin, beside its driver otherwise.
-proc buffer_long_nets {} {
-  global out
+# A net near its capacitance limit is taken too. On the top of one make
+# build (run clean_build, build 3), a flop output that the second round's
+# extraction did not list as a violator, and that no round routed again,
+# carried 300.3 fF against 300 fF on the final extraction, since the wires
+# that the rounds routed again beside it changed its coupling. A driver pin
+# whose capacitance slack is under eco_cap_margin of its limit is buffered.
+if {![info exists eco_cap_margin]} {
+  set eco_cap_margin 0.05
+}
+proc long_net_targets {} {
+  global out eco_cap_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  report_check_types -max_slew -max_capacitance -violators > $out/reports/5_eco_long_nets.txt
-  set file [open $out/reports/5_eco_long_nets.txt]
-  set lines [split [read $file] "\n"]
-  close $file
+  report_check_types -max_slew -violators > $out/reports/5_eco_long_nets.txt
+  # Driver pins in order of capacitance slack, those that meet their limit
+  # among them; the list must reach past the margin. The report is in fF,
+  # since in pF it gives two decimals, a third of the margin.
+  set cap_count 2000
+  set cap_unit [sta::unit_scale_abbreviation capacitance]
+  set_cmd_units -capacitance fF
+  report_check_types -max_capacitance -max_count $cap_count > $out/reports/5_eco_near_nets.txt
+  set_cmd_units -capacitance ${cap_unit}F
+  set pins {}
+  foreach report {long_nets near_nets} {
+    set file [open $out/reports/5_eco_$report.txt]
+    set cap_lines 0
+    set cap_far 0
+    foreach line [split [read $file] "\n"] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin_name limit value slack verdict]} continue
+      incr cap_lines
+      if {$verdict eq "MET"} {
+        if {$slack >= $eco_cap_margin * $limit} {
+          incr cap_far
+          continue
+        }
+        incr near
+      }
+      lappend pins $pin_name
+    }
+    close $file
+  }
+  if {$cap_lines >= $cap_count && $cap_far == 0} {
+    error "ECO: all $cap_lines driver pins listed are within the capacitance margin; the list is too short"
+  }
   set targets [dict create]
-  foreach line $lines {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  foreach pin_name $pins {
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} continue
     set net [get_nets -quiet -of_objects $pin]
@@ -150,6 +160,10 @@ proc buffer_long_nets {} {
     }
     dict set targets $net_name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  puts "ECO: [dict size $targets] long nets to buffer, $near of them within [expr {100 * $eco_cap_margin}]% of their capacitance limit"
+  return $targets
+}
+proc buffer_long_nets {targets} {
   set count 0
   dict for {net_name location} $targets {
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location $location \
@@ -162,7 +176,36 @@ proc buffer_long_nets {} {
   puts "ECO: $count long nets buffered"
   return $count
 }
-buffer_long_nets
+set long_nets [long_net_targets]
+
+# A routed database that meets timing and the electrical limits on its
+# extracted parasitics, with no clock change and no net near its
+# capacitance limit, goes through unchanged.
+set electrical_file [open $out/reports/5_eco_electrical.txt]
+set electrical_violations [regexp -all {VIOLATED} [read $electrical_file]]
+close $electrical_file
+file delete $out/5_eco_placed.odb $out/reports/5_eco_nets.txt
+if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && $electrical_violations == 0 && $clock_changes == 0
+    && [dict size $long_nets] == 0} {
+  set report [open $out/reports/5_eco_figures.txt a]
+  puts $report "ECO: none needed; the routed database is written unchanged"
+  close $report
+  write_db $out/5_eco.odb
+  exit
+}
+if {$clock_changes} {
+  eco_figures "after the clock branches, extracted"
+}
+
+# Repair
+# The timer keeps the extracted parasitics. The resizer then has no estimate
+# of its own (EST-0027), so setup repair sizes cells and adds no buffers;
+# slew, capacitance and fanout repair still buffers. With global-route
+# estimates under the extracted parasitics, the resizer's incremental global
+# route stopped with GRT-0229 (an edge usage of 65535) on the lane.
+remove_fillers
+buffer_long_nets $long_nets
+
 
 # Antenna diodes and fanout
 # Sign-off counts a net's fanout without its antenna diodes, and repair_design
