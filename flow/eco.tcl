@@ -115,6 +115,7 @@ proc long_net_targets {} {
   report_check_types -max_capacitance -max_count $cap_count > $out/reports/5_eco_near_nets.txt
   set_cmd_units -capacitance ${cap_unit}F
   set pins {}
+  set near 0
   foreach report {long_nets near_nets} {
     set file [open $out/reports/5_eco_$report.txt]
     set cap_lines 0
