@@ -40,9 +40,14 @@ $(BUILD)/%/stamps/4_cts: $$(cts_inputs_$$*) FORCE
 	  flow/scripts/clock_report.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/clock_trunk.tcl \
 	  flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl
 
+# The top's route stage begins with a session of its own that balances the
+# clock branches on global-route parasitics (flow/route_clock.tcl).
+route_clock_dinant_hcu := flow/route_clock.tcl flow/dinant_hcu/eco_clock.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/port_registers.tcl flow/scripts/clock_trunk.tcl
+
 $(BUILD)/%/stamps/5_route: FORCE
 	@flow/scripts/stamp.sh $@ flow/route.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/block_antennas.tcl \
-	  flow/scripts/routing.tcl
+	  flow/scripts/routing.tcl $(route_clock_$*)
 
 $(BUILD)/%/stamps/5_eco: FORCE
 	@flow/scripts/stamp.sh $@ flow/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_guides.tcl flow/eco_route.tcl \
@@ -60,7 +65,10 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/4_cts
 	cat $(BUILD)/$*/reports/4_cts_slack.txt $(BUILD)/$*/reports/4_cts_clock.txt
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/5_route
-	$(call stage,$*,$(OPENROAD) flow/route.tcl,5_route)
+	$(if $(route_clock_$*),$(call stage,$*,$(OPENROAD) flow/route_clock.tcl,5_route_clock) && \
+	  $(call stage,$*,FLOW_ROUTE_INPUT=5_route_clock.odb $(OPENROAD) flow/route.tcl,5_route),\
+	  $(call stage,$*,$(OPENROAD) flow/route.tcl,5_route))
+	$(if $(route_clock_$*),cat $(BUILD)/$*/reports/5_route_clock.txt)
 
 # Post-route ECO on the extracted parasitics
 # Post-route ECO on the extracted parasitics, in four sessions: extraction,

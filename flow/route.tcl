@@ -1,13 +1,18 @@
 # Routing: global route, repair on its parasitics, antennas, detailed route and fill
 set ::clock_tree_built 1
 set stage_input 4_cts.odb
+# At the top, the route stage's first session (flow/route_clock.tcl) has
+# placed the lanes' antenna diodes and balanced the clock branches.
+if {[info exists ::env(FLOW_ROUTE_INPUT)]} {
+  set stage_input $::env(FLOW_ROUTE_INPUT)
+}
 source flow/scripts/load.tcl
 source flow/scripts/rebuffer_chains.tcl
 source flow/scripts/block_antennas.tcl
 source flow/scripts/routing.tcl
 
 # Antenna diodes at the lanes' edges, on the top
-if {"hcu_lane" in $macros} {
+if {"hcu_lane" in $macros && $stage_input eq "4_cts.odb"} {
   block_antennas hcu_lane
   detailed_placement
   global_connect

@@ -88,7 +88,12 @@ proc pin_arrivals {pins clock} {
 proc spread {times} {
   return [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]
 }
-set report [open $out/reports/5_eco_clock.txt w]
+# The route stage's first session runs this procedure too, under its own
+# report name.
+if {![info exists clock_report_name]} {
+  set clock_report_name 5_eco_clock
+}
+set report [open $out/reports/$clock_report_name.txt w]
 foreach {clock pins} [list clk_core $lane_core_pins clk_ring $lane_ring_pins] {
   set drivers {}
   foreach pin $pins {
@@ -152,7 +157,11 @@ proc best_delay_cell {inst cells pins clock target} {
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 }
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+# A branch whose delay cells are all at their smallest can still come late:
+# at global route on build 3 of run clean_build, the channel's came 0.29 ns
+# after the lane flops, its last cell, a sg13g2_buf_4, driving the tree's
+# roots 854 um away. The larger buffers let a cell drive such a wire faster.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach {branch pins clock target} $branches {
   if {![llength $pins]} {
     error "eco clock: branch $branch has no sinks"
