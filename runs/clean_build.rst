@@ -222,3 +222,78 @@ None of these trials is in the flow: the last one cut the failing
 endpoints to a third, but its hold repair still had the slow tail, a few
 buffers to each legalization, and it was not run to its end. The release
 candidate stays f877df2, whose flow gave the top above.
+
+Build 4, commit dc9b203: the two flow fixes
+-------------------------------------------
+
+A fresh clone, first at 305985b (the ECO's capacitance margin), then
+brought to dc9b203 (the route stage's clock session) before the top's
+tree stage, with its build folder empty. Make built the lane to its views
+and the top to its placement (``make top-place THREADS=8``). The top's
+tree, route, ECO and finish stages and both GDS files were then run by
+hand, with the commands and environment of the make recipes, since the
+changed route script made the lane's route stage stale; the route script's
+change leaves the lane's stage as it was. Sign-off at the release bars
+(``signoff run signoff/LEVEL.toml --release``, no ``--record``) from a
+checkout of cd107db in that clone.
+
+.. code-block:: text
+
+   hcu_lane     ECO round 1     no net within 5% of its capacitance limit; setup
+                                -0.029 -> +0.095 ns, 3 cells added, 2 resized (as build 2)
+                sign-off        SIGNOFF PASS hcu_lane: 28 passed, in 885 s;
+                                setup_slack_ns=0.094429 hold_slack_ns=0.054768, the
+                                figures of builds 2 and 3
+   dinant_hcu   tree stage      4 minutes; setup +0.08 ns, hold +0.05 ns on placement estimates
+                route, first    2 minutes; global route, tree as built: hold -0.419 ns at
+                session         1,005 endpoints (on the estimates read back as SPEF);
+                                after the balance -0.374 ns at 126 endpoints
+                                channel branch 4.087 -> 3.656 ns (lane flops 3.661 ns),
+                                its delay cells now sg13g2_buf_16 and sg13g2_buf_8;
+                                bank branch 4.028 -> 3.643 ns; port branch 3.993 -> 3.688 ns
+                route stage     15 minutes (3 h 4 min in build 3); at global route
+                                setup -3.75 ns, hold +0.05 ns; setup repair 149 endpoints,
+                                hold repair 1 endpoint and 1 buffer; 0 router violations
+                ECO round 1     extracted: setup -1.441 ns, hold +0.047 ns, 71 electrical
+                                violations; 63 long nets buffered, 13 of them within 5% of
+                                their capacitance limit; 66 cells added, 121 resized
+                ECO round 2     extracted: setup +0.367 ns, hold +0.052 ns, 21 electrical
+                                violations (20 nets held out as over the fanout limit only
+                                by antenna diodes); 2 cells added, 7 resized
+                final           setup +0.45 ns slow, hold +0.05 ns fast
+                                clk_core register skew 0.258 ns slow, 0.142 ns fast
+                                clk_ring register skew 0.049 ns slow
+                                hold buffers 0.45% (4.58% in build 3), utilization 40.8%
+                ECO and finish  23 minutes
+
+The route stage's first session reads its hold figures on the estimates
+written as SPEF and read back, which differ from the route stage's own
+estimates: on the same global route the route stage read +0.05 ns. The
+balance's branch means are what it acts on; on the extraction the ECO's
+clock procedure found the branches 0.06 to 0.35 ns early and delayed them
+again (channel 3.346 -> 3.670 ns, banks 3.378 -> 3.764 ns, against 3.692 ns
+at the lane flops), so the global-route estimates of those wires are
+pessimistic, and the ECO's balance on the extraction stays the last word.
+
+Sign-off of build 4's databases at the release bars, from a checkout of
+cd107db in that clone (each level with its own ``--out``; the lane's run
+copied to ``build/signoff/hcu_lane`` for the top's levels check):
+
+.. code-block:: text
+
+   hcu_lane     SIGNOFF PASS hcu_lane: 28 passed; not applicable: lock, frozen, macros,
+                rebuilt, levels, faults (885 s)
+   dinant_hcu   SIGNOFF FAIL dinant_hcu: 29 passed; failed: record; not applicable:
+                lock, frozen, rebuilt, faults (1,270 s)
+                record: runs/signoff.csv has no row for dinant_hcu (make signoff's
+                --record writes it)
+                electrical 19 of 19, slack 36 of 36, clocks 16 of 16, lvs 11 of 11,
+                drc 3 of 3 (main decks), ir 2 of 2, mutants 2 of 2, gatesim 24 of 24,
+                levels 1 of 1
+                setup_slack_ns=0.45822 hold_slack_ns=0.051802 power_mw=145.92 (the
+                four lanes' 31.56 mW each from the lane's run and 19.68 mW of the top's
+                own instances)
+
+The capacitance item of build 3 passes. Sign-off's lock check reported
+nothing to compare in that clone; the release run at cd107db runs where
+it applies.
