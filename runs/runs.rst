@@ -218,3 +218,13 @@ beside this file give the causes and fixes.
      - none
      - lane and top main decks pass; LVS match; top electrical fails (300.3 fF)
      - lane 62.4%, top 41.0%
+   * - clean_build, build 4
+     - both
+     - dc9b203 (sign-off from cd107db)
+     - GDS; sign-off at the release bars
+     - lane +0.094429 ns; top +0.45822 ns
+     - 0
+     - lane +0.054768 ns; top +0.051802 ns
+     - none
+     - lane and top main decks pass; LVS match; top fails only record (no top row yet)
+     - lane 62.4%, top 40.8%
