@@ -175,14 +175,19 @@ budgets:
 	  --csv doc/partition_budgets.csv --rst doc/partition_budgets.rst $(BUDGET_OPTIONS)
 
 # Release sign-off of both levels from a clean checkout: every level to GDS,
-# the sign-off command on each at the release bars, recording its figures in
-# runs/signoff.csv, then the project's own checks, the partition budgets from
-# this run's reports, and the hand-off again with those budgets, its manifest
-# naming the commit. It takes hours and runs outside CI. SIGNOFF_RUN names the
-# run in the budgets' Run column. Each part runs even where an earlier one
-# failed, and the target fails if any did. At the release bars a top of over
-# 10,000 cells is checked without the kit's extra DRC rules; make drc-extra
-# runs them on the same GDS.
+# the sign-off command on each at the release bars, which compares the main
+# figures with the committed runs/signoff.csv, then the project's own checks,
+# the partition budgets from this run's reports, and the hand-off again with
+# those budgets, its manifest naming the commit. It takes hours and runs
+# outside CI. SIGNOFF_RUN names the run in the budgets' Run column. Each part
+# runs even where an earlier one failed, and the target fails if any did. At
+# the release bars a top of over 10,000 cells is checked without the kit's
+# extra DRC rules; make drc-extra runs them on the same GDS.
+#
+# The sign-off command refuses --record together with --release ("CI and
+# releases compare figures with the record; write it in a run of your own"),
+# so the record is written by make signoff-record, in runs of their own, and
+# committed before the release run.
 SIGNOFF_RUN ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 budget_sources := lane_signoff lane_figures lane_latency top_flat top_ir
@@ -191,13 +196,22 @@ signoff:
 	@test -n "$(SIGNOFF_RUN)" || { echo "make signoff needs SIGNOFF_RUN, the name of the run record"; exit 1; }
 	$(MAKE) backend
 	status=0; \
-	signoff run signoff/hcu_lane.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane || status=1; \
-	signoff run signoff/dinant_hcu.toml --release --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu || status=1; \
+	signoff run signoff/hcu_lane.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane || status=1; \
+	signoff run signoff/dinant_hcu.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu || status=1; \
 	$(MAKE) -k flat-timing target-checks four-state || status=1; \
 	$(MAKE) budgets BUDGET_OPTIONS="$(foreach source,$(budget_sources),--run $(source)=$(SIGNOFF_RUN))" || status=1; \
 	$(MAKE) handoff || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
 	sha256sum $(LANE)/6_final.gds $(TOP)/6_final.gds | tee $(SIGNOFF_OUT)/gds.sha256; \
 	exit $$status
+
+# The main figures of both levels recorded in runs/signoff.csv from the
+# databases as built, each level in a sign-off run of its own; commit the
+# file. make signoff then compares with it.
+.PHONY: signoff-record
+signoff-record:
+	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane_record
+	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_record
 
 # The kit's extra DRC rules on the top's GDS as it stands, in a sign-off run
 # of its own (over five hours on the top). The GDS's checksum is written before

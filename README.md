@@ -82,10 +82,13 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   sign-off runs and flat timing.
 - `make signoff SIGNOFF_RUN=NAME THREADS=8` is the release run: `make
   backend`, the sign-off command on both levels at the release bars
-  (`--release --record`, each level with its own `--out`), flat timing,
-  the own checks and the four-state check, the partition budgets from this
-  run's reports, and the hand-off again with those budgets, its manifest
-  naming the commit. It takes hours and runs outside CI. At the release
+  (`--release`, each level with its own `--out`, comparing the main
+  figures with the committed `runs/signoff.csv`), flat timing, the own
+  checks and the four-state check, the partition budgets from this run's
+  reports, and the hand-off again with those budgets, its manifest naming
+  the commit. It takes hours and runs outside CI. The sign-off command
+  refuses `--record` with `--release`, so `make signoff-record` writes the
+  record in runs of its own, to be committed before the release run. At the release
   bars a top of over 10,000 cells is checked without the kit's extra DRC
   rules; `make drc-extra` runs them on the same top GDS (over five hours),
   with the GDS's checksum before and after.
