@@ -207,11 +207,14 @@ signoff:
 
 # The main figures of both levels recorded in runs/signoff.csv from the
 # databases as built, each level in a sign-off run of its own; commit the
-# file. make signoff then compares with it.
+# file. make signoff then compares with it. The lane runs first and in its
+# usual folder, since the top's LVS and levels checks read the lane's run
+# there: with the lane's run elsewhere, the top's LVS stopped on "nothing
+# shows that this macro is clean".
 .PHONY: signoff-record
 signoff-record:
-	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane_record
-	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_record
+	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane
+	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu
 
 # The kit's extra DRC rules on the top's GDS as it stands, in a sign-off run
 # of its own (over five hours on the top). The GDS's checksum is written before
