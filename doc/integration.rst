@@ -9,16 +9,20 @@ its supply straps and clocks it as described here. The ports, stream rules,
 ring packets and registers are given in the Dinant-HCU interface, and the
 design, its floorplan and its budgets in the Dinant-HCU specification.
 
-The lane is signed off. Its database was built in run lane_columns from the
-RTL frozen at commit c29eda7, and gave SIGNOFF PASS hcu_lane in run
-lane_signoff. The top was built on that lane in run top_regions by make
-(``make top-final``, then ``make top-gds``), with its logic placed by data
-flow in three regions and a hand-placed ``clk_ring`` trunk. Its sign-off
-passes every check that finished, and the flat timing across both levels
-passes. The KLayout DRC of the full die has no verdict, because its
-latch-up deck runs for 4 h 44 min on one core (the earlier top's DRC
-passes with the extra rules), so the unit is not signed off. Every figure is given with the run that
-made it, in a Run column or in the text.
+Both levels pass sign-off at the release bars. In the release run,
+release_1_0, one make call built the lane and the top from a clean checkout
+of commit cd107db, which holds the RTL frozen at commit c29eda7, and ``make
+signoff`` at commit 36aa8c0, whose flow is the same, gave SIGNOFF PASS
+hcu_lane and SIGNOFF PASS dinant_hcu (``signoff run --release`` at each
+level). The top is built on that lane, with its logic placed by data flow
+in three regions and a hand-placed ``clk_ring`` trunk. The flat timing
+across both levels and the project's own checks in that run pass. The
+release bars leave the kit's extra DRC decks out at levels of over 10,000
+cells. On the lane's release GDS they pass in a sign-off run of their own
+(``--only drc``, 862 KLayout rules, 0 violations, the GDS's checksum the
+same before and after); on the top's they have not run yet, so release 1.0
+is not complete. Every figure is given with the run
+that made it, in a Run column or in the text.
 
 Outline and pins
 ----------------
@@ -31,19 +35,19 @@ Outline and pins
      - Run
    * - die of ``dinant_hcu``
      - 5,763.36 x 2,881.68 um, origin at the lower left corner
-     - top_regions
+     - release_1_0
    * - core
      - 5,743.20 x 2,857.68 um (16,412,228 um2), from (10.08, 11.34) um
-     - top_regions
+     - release_1_0
    * - lanes, all R0
-     - 1,360.80 x 907.20 um each (run lane_signoff), lower left corners at
+     - 1,360.80 x 907.20 um each (1,234,518 um2), lower left corners at
        x = 99.36, 1,500.48, 2,901.60 and 4,302.72 um, y = 1,942.92 um
-     - lane_signoff, and top_regions for the positions
+     - release_1_0
    * - banks
      - two rows of eight, 236.8 x 336.46 um each, from x = 1,723.62 to
        4,040.26 um with 60.32 um gaps, upper row at y = 1,228.46 to
        1,564.92 um (R0), lower row at y = 740.80 to 1,077.26 um (MX)
-     - top_regions
+     - release_1_0
 
 The die follows the lane's width (Dinant-HCU specification, Top outline),
 so a change of the lane outline moves every figure above except the bank
@@ -119,16 +123,21 @@ outside these figures.
      - Run
    * - lane static drop, func workload
      - 1.5%
-     - 0.100% on ``VDD`` (1.2 mV), 0.092% on ``VSS`` (1.1 mV)
-     - lane_signoff
+     - 0.0997% on ``VDD`` (1.196 mV), 0.0926% on ``VSS`` (1.11 mV)
+     - release_1_0
    * - lane power, func workload, typical corner
      -
-     - 31.58 mW
-     - lane_signoff
+     - 31.56 mW
+     - release_1_0
    * - top static drop, lanes as blocks
      - 1.5%
-     - 0.07% on ``VDD`` (0.89 mV), 0.07% on ``VSS`` (0.81 mV)
-     - top_regions
+     - 0.0744% on ``VDD`` (0.893 mV), 0.0673% on ``VSS`` (0.808 mV)
+     - release_1_0
+   * - unit power, func workload, typical corner
+     -
+     - 145.92 mW with the four lanes, of which 19.68 mW in the top's own
+       instances
+     - release_1_0
 
 Clocks
 ------
@@ -167,46 +176,46 @@ The same holds for ``clk_ring`` and the ring ports.
      - Run
    * - ``clk_core`` latency to add at the chip, mean arrival at the top's
        registers
-     - 3.768 ns
-     - 1.626 ns
-     - top_regions
+     - 3.710 ns
+     - 1.619 ns
+     - release_1_0
    * - ``clk_core``, arrival at the top's port registers
-     - 3.633 to 3.686 ns
-     - 1.557 to 1.573 ns
-     - top_regions
+     - 3.596 to 3.644 ns
+     - 1.538 to 1.553 ns
+     - release_1_0
    * - ``clk_core``, arrival at the lanes' port registers, flat
-     - 3.7115 to 3.9978 ns
-     - 1.6322 to 1.7351 ns
-     - top_regions
+     - 3.6472 to 3.9120 ns
+     - 1.6008 to 1.6999 ns
+     - release_1_0
    * - ``clk_core``, largest insertion delay, flat (limit 5.1 ns)
-     - 4.2252 ns
-     - 1.8260 ns
-     - top_regions
+     - 4.1352 ns
+     - 1.8032 ns
+     - release_1_0
    * - ``clk_core``, skew across both levels, flat (limit 0.6 ns)
-     - 0.4104 ns
-     - 0.1949 ns
-     - top_regions
+     - 0.3446 ns
+     - 0.1798 ns
+     - release_1_0
    * - ``clk_ring`` latency to add at the chip, mean arrival at the top's
        registers
-     - 2.295 ns
-     - 1.025 ns
-     - top_regions
+     - 2.409 ns
+     - 1.075 ns
+     - release_1_0
    * - ``clk_ring``, largest insertion delay, flat
-     - 2.5475 ns
-     - 1.1447 ns
-     - top_regions
+     - 2.6584 ns
+     - 1.1601 ns
+     - release_1_0
    * - ``clk_ring``, skew across both levels, flat (limit 0.6 ns)
-     - 0.1547 ns
-     - 0.0820 ns
-     - top_regions
+     - 0.1508 ns
+     - 0.0489 ns
+     - release_1_0
    * - published lane latency, taken by the top's trees
-     - 1.711 ns on ``clk_core``, 0.681 ns on ``clk_ring``
+     - 1.693 ns on ``clk_core``, 0.660 ns on ``clk_ring``
      -
-     - lane_columns
+     - release_1_0
    * - lane mean arrival, lane sign-off
-     - 2.247 ns
-     - 0.940 ns
-     - lane_signoff
+     - 2.1237 ns
+     - 0.8995 ns
+     - release_1_0
 
 The published lane latencies are written with the lane's timing views from
 its routed database, without the SDC's driving cell on the lane's clock
@@ -218,11 +227,15 @@ extraction at sign-off's capacitance scale. The flat figures are the same
 in the func and shift modes, because the shift mode uses the same trees at
 25 MHz.
 
-On the routed top, the ECO brought the four lane pins from 0.108 to
-0.038 ns apart on ``clk_core`` and from 0.090 to 0.056 ns apart on
-``clk_ring``, and the mean arrival of each branch of the top to within
-0.082 ns of its lane registers (3.753 ns on ``clk_core``, 2.349 ns on
-``clk_ring``), at the slow corner in the ECO's own session.
+On the routed top of run release_1_0, the ECO's first round brought the
+four lane pins from 0.109 to 0.020 ns apart on ``clk_core`` and from 0.062
+to 0.057 ns apart on ``clk_ring``, and the mean arrival of each branch of
+the top to within 0.072 ns of its lane registers (3.692 ns on
+``clk_core``, 2.454 ns on ``clk_ring``). The second round, on the routed
+result of the first, found the ``clk_core`` pins 0.018 ns apart and kept
+them, brought the ``clk_ring`` pins from 0.081 to 0.061 ns apart, and left
+each branch within 0.075 ns of its lane registers (3.675 ns and
+2.396 ns). These figures are at the slow corner in the ECO's own sessions.
 
 Port timing by mode
 -------------------
@@ -360,11 +373,11 @@ no chain mixes clocks. In each group of three the first two chains are on
    * - top
      - ``scan_in[2:0]``, ``scan_out[2:0]``
      - 1,650, 1,650 and 488 flops
-     - top_regions
+     - release_1_0
    * - lane n, n = 0 to 3
      - ``scan_in[3n+5:3n+3]``, ``scan_out[3n+5:3n+3]``
      - 2,361, 2,361 and 315 flops
-     - lane_columns
+     - release_1_0
 
 A full load of the longest chain takes 2,361 shift cycles, 94.4 us at
 25 MHz. In the shift mode ``scan_en`` and ``test_mode`` are held at 1.
@@ -378,12 +391,16 @@ Hand-off views
 
 ``make handoff`` gathers the views below into ``build/handoff`` from the
 final databases of both levels, with a manifest that lists every file and
-what made it. It was run on the top of run top_regions: 29 files with the
-SDC of each corner, each check of the hand-off passing, and ``make
-handoff-fails`` shows each check failing on its bad input.
-The worst slacks that the fast files give are those of the levels' fast
-sign-off: hold +0.0627 ns on ``clk_core`` in the lane and +0.0327 ns at the
-top, timed with the lane's fast model.
+what made it. In run release_1_0 it gave 29 files and 29 logs, with the
+SDC of each corner and each check of the hand-off passing (at cd107db it
+gave the same 29 files). The last manifest of the run names commit 36aa8c0
+and two changed files in the tree, the partition budgets that ``make
+budgets`` had just written from the run's own reports. ``make
+handoff-fails`` shows each check failing on its bad input (run
+top_regions). The worst hold slacks that the fast files give are those of
+the levels' fast sign-off: +0.0548 ns on ``clk_core`` in the lane and
++0.0518 ns at the top (+0.054768 ns and +0.051802 ns in sign-off), timed
+with the lane's fast model.
 
 .. list-table::
    :header-rows: 1
@@ -394,51 +411,56 @@ top, timed with the lane's fast model.
      - Run
    * - GDS
      - lane
-     - built from the signed-off lane
-     - lane_columns
+     - built by ``make lane-gds`` from the signed-off lane. LVS matches and
+       the main DRC decks pass at the release bars; the kit's extra decks
+       pass on this GDS in a run of their own (``--only drc``, 0
+       violations).
+     - release_1_0
    * - GDS
      - top
      - built by ``make top-gds``, with the layouts of the banks and of the
-       lane. LVS matches; the DRC has no verdict (run top_regions).
-     - top_regions
+       lane. LVS matches, 11 of 11 items, and the main DRC decks pass, 3 of
+       3 items, at the release bars; the kit's extra decks have not run on
+       this GDS yet.
+     - release_1_0
    * - LEF abstract
      - lane
      - built from the signed-off lane
-     - lane_columns
+     - release_1_0
    * - LEF abstract
      - top
      - written by ``make handoff`` from the final database
-     - top_regions
+     - release_1_0
    * - Liberty, slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical
        (1.2 V, 25 C)
      - lane
      - built from the signed-off lane's routed database
-     - lane_columns
+     - release_1_0
    * - Liberty, the same corners
      - top
      - written by ``make handoff`` with the lane's delivered models, one
        session a corner
-     - top_regions
+     - release_1_0
    * - netlist
      - lane
      - final netlist of the signed-off lane
-     - lane_columns
+     - release_1_0
    * - netlist
      - top
      - final netlist, with the lanes as instances of ``hcu_lane``, and the flat
        netlist that ``make handoff`` writes and links in OpenSTA
-     - top_regions
+     - release_1_0
    * - SPEF
      - lane
      - one at nominal RC and one for each of the slow and fast corners,
        with sign-off's capacitance scale
-     - lane_columns
+     - release_1_0
    * - SPEF
      - top
      - one at nominal RC and one for each of the slow and fast corners,
        with sign-off's capacitance scale, which ``make flat-timing``
        checked
-     - top_regions
+     - release_1_0
    * - SDC, func and shift modes, slow and fast corners
      - lane and top
      - one standalone file for each level, mode and corner
@@ -449,22 +471,23 @@ top, timed with the lane's fast model.
        without a message, constrain every port and give the writing
        session's slacks. Time setup with the slow file and hold with the
        fast one: the mean arrivals differ by corner (``clk_core`` at the top
-       3.956 ns late at the slow corner, 1.707 ns at the fast one), so one
+       3.8959 ns late at the slow corner, 1.6999 ns at the fast one), so one
        file cannot serve both. The committed SDCs in ``constraints/`` count
        from the mean arrival at every corner but need the sign-off command's
        helper.
-     - top_regions
+     - release_1_0
    * - published lane clock latency
      - lane
-     - ``hcu_lane_latency.txt`` beside the lane's views, 1.711 ns on
-       ``clk_core`` and 0.681 ns on ``clk_ring``, from the routed database
-     - lane_columns
+     - ``hcu_lane_latency.txt`` beside the lane's views, 1.693 ns on
+       ``clk_core`` and 0.660 ns on ``clk_ring``, from the routed database
+     - release_1_0
    * - partition budgets
      - lane
      - ``doc/partition_budgets.csv``, the table of the Dinant-HCU
        specification, Partition budgets, generated by ``make budgets`` from
-       the reports of the sign-off runs and flat timing
-     - lane_signoff, lane_columns, top_regions
+       the reports of the sign-off runs and flat timing. The hand-off's
+       copy was generated from those of run release_1_0.
+     - release_1_0
    * - run records
      - both
      - ``runs/``
@@ -474,22 +497,24 @@ What was checked
 ----------------
 
 Each level is judged by one whole run of the sign-off command on its
-routed database. The lane passes. The top's sign-off run on the final
-database of run top_regions passed every check that finished; its KLayout
-DRC was still running when the run was stopped, so the run gave no
-verdict.
+routed database. In run release_1_0 both levels pass at the release bars
+(``signoff run --release``, inside ``make signoff`` at commit 36aa8c0).
+At these bars the DRC of a level of over 10,000 cells runs the kit's main
+decks only.
 
-The flow's final report on the top of run top_regions, with sign-off's
-capacitance scale, gives a worst ``clk_core`` slack of +0.33 ns for setup at
-the slow corner and +0.03 ns for hold at the fast corner. Before the
-post-route ECO the extracted setup slack was -1.628 ns, with 70 electrical
-violations. The ECO's two rounds left one item in the flow's report, a
-buffer that drives 9 loads against the kit's 8, which sign-off does not
-count, and sign-off's electrical check passes. The earlier
-top of run top_signoff, with the same die and pins but its queue logic in
-one cluster at the west edge, missed setup by 0.2493 ns on the walk to
-write-buffer paths in sign-off, which led to the placement regions of run
-top_regions.
+The flow's final report on the top of run release_1_0, with sign-off's
+capacitance scale, gives a worst ``clk_core`` slack of +0.45 ns for setup
+at the slow corner and +0.05 ns for hold at the fast corner. Before the
+post-route ECO the extracted setup slack was -1.441 ns, with 71 electrical
+violations. The ECO's two rounds left 19 pins in the flow's final report
+over the kit's fanout limit of 8 (up to 14 loads). The ECO holds a net
+out of repair when it is over the limit only by its antenna diodes (20
+nets in its first round); sign-off counts a net's fanout without its
+diodes, and its electrical check passes, 19 of 19 items.
+The earlier top of run top_signoff, with the same die and pins but its
+queue logic in one cluster at the west edge, missed setup by 0.2493 ns on
+the walk to write-buffer paths in sign-off, which led to the placement
+regions of run top_regions.
 
 .. list-table::
    :header-rows: 1
@@ -502,23 +527,25 @@ top_regions.
      - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
        structure, crossings, placement, grid, routing, antenna, power, ir,
        drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-       constrained, exceptions, goals (28). SIGNOFF PASS hcu_lane: setup
-       +0.0959 ns, hold +0.0627 ns, 0 electrical violations, DRC 0, LVS
-       match.
-     - none. Not applicable: frozen, macros, rebuilt, levels, faults and
-       record (record wrote the run's figures to ``runs/signoff.csv``).
-     - lane_signoff
+       constrained, exceptions, goals, record (29). SIGNOFF PASS hcu_lane:
+       setup +0.094429 ns, hold +0.054768 ns, 0 electrical violations, 0
+       violations on the main DRC decks, LVS match, and the figures within
+       the tolerance of the committed record (17 of 17 items).
+     - none. Not applicable: frozen, macros, rebuilt, levels, faults.
+     - release_1_0
    * - ``dinant_hcu``
      - lock, design, size, structure, equiv, crossings, placement, rtl,
        bench, coverage, antenna, grid, gatesim, parasitics, electrical,
        slack, corners, macros, power, clocks, constrained, exceptions,
-       routing, sdc, ir, mutants, lvs (27). Slack 36 of 36 items,
-       electrical 19 of 19, IR drop 0.07% on each rail, mutants 30 of 30
-       and 20 of 20, LVS match with the lanes and banks as black boxes.
-     - drc, no verdict: still running when the run was stopped; its
-       latch-up deck took 4 h 44 min on one core on the earlier top, whose
-       DRC passes. Not applicable: rebuilt, frozen.
-     - top_regions
+       routing, sdc, ir, mutants, lvs, drc, levels, goals, record (31).
+       SIGNOFF PASS dinant_hcu: setup +0.45822 ns, hold +0.051802 ns, slack
+       36 of 36 items, electrical 19 of 19, IR drop 0.0744% on ``VDD`` and
+       0.0673% on ``VSS``, mutants 30 of 30 and 20 of 20, LVS match (11 of
+       11 items) and 0 violations on the main DRC decks, both with the lanes
+       and banks as black boxes, and the figures within the tolerance of
+       the committed record (19 of 19 items).
+     - none. Not applicable: frozen, rebuilt, faults.
+     - release_1_0
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -529,44 +556,49 @@ The project's own checks cover what the sign-off command does not measure.
      - Result
      - Run
    * - flat timing, both final levels (``make flat-timing``)
-     - passes (FLAT TIMING PASS). Setup +0.1387 ns at the slow corner in
-       func and hold +0.0327 ns at the fast corner. At the slow corner
-       ``clk_core`` has an insertion delay of 4.2252 ns (limit 5.1 ns),
-       skew 0.4104 ns (0.6 ns), lane pins 0.0344 ns apart (0.08 ns) and a
-       port-register spread of 0.2863 ns (0.3 ns). The same figures for
-       ``clk_ring`` are 2.5475, 0.1547, 0.0599 and 0.0525 ns. Each level is
-       timed with its own slow and fast extraction.
-     - top_regions
+     - passes (FLAT TIMING PASS). Setup +0.1278 ns at the slow corner in
+       func and hold +0.0518 ns at the fast corner. At the slow corner
+       ``clk_core`` has an insertion delay of 4.1352 ns (limit 5.1 ns),
+       skew 0.3446 ns (0.6 ns), lane pins 0.0185 ns apart (0.08 ns) and a
+       port-register spread of 0.2648 ns (0.3 ns). The same figures for
+       ``clk_ring`` are 2.6584, 0.1508, 0.0621 and 0.1217 ns. At the fast
+       corner they are 1.8032, 0.1798, 0.0134 and 0.0991 ns on
+       ``clk_core`` and 1.1601, 0.0489, 0.0157 and 0.0299 ns on
+       ``clk_ring``. Each level is timed with its own slow and fast
+       extraction.
+     - release_1_0
    * - hold buffers (``make hold-share``)
-     - passes, 0.64% of standard-cell area flat (limit 10%). The top's own
-       share in the flow's final report is 0.83% (3,968 of 478,586 um2 of
+     - passes, 0.59% of standard-cell area flat (limit 10%). The top's own
+       share in the flow's final report is 0.45% (2,165 of 476,839 um2 of
        standard cells).
-     - top_regions
-   * - hold buffers in the lane
-     - 0.52% of standard-cell area in the flow's final report. ``make
-       hold-share-lane`` last ran on the lane of run lane_closure (0.43%).
-     - lane_columns
+     - release_1_0
+   * - hold buffers in the lane (``make hold-share-lane``)
+     - passes, 0.52% of standard-cell area (limit 10%), as in the flow's
+       final report (3,854 of 739,147 um2 of standard cells)
+     - release_1_0
    * - scan shift through every chain (``make scan-shift-lane``)
      - the three chains of the signed-off lane shift their traced length
-     - lane_columns
+     - release_1_0
    * - scan shift through every chain (``make scan-shift-flat``)
      - the 15 chains of the unit shift their traced length
-     - top_regions
-   * - lane utilization
-     - 62.4% in the lane's sign-off, against 62%. ``make lane-utilization``
-       last ran on the lane of run lane_closure (61.6%).
-     - lane_signoff
+     - release_1_0
+   * - lane utilization (``make lane-utilization``)
+     - passes, 62.4% of the core against 62% within 2 points, as in the
+       flow's final report
+     - release_1_0
    * - channels between lanes (``make lane-channels``)
      - 40.32 um against 50 um (LANE CHANNELS PASS)
-     - top_regions
-   * - four-state reset check in Icarus (``scripts/xcheck/run.py``)
-     - no control output unknown after reset, at both levels
-     - CI step, no run record
+     - release_1_0
+   * - four-state reset check in Icarus (``make four-state``)
+     - no control output unknown after reset, at both levels (5 control
+       outputs of the lane and 11 of the top, 400 ``clk_core`` cycles after
+       release)
+     - release_1_0
    * - Murphi models of the queue (``make model``)
      - no error, every cover hit
      - no run record, see the Dinant-HCU specification, Verification
 
-Not checked on the top of run top_regions: the KLayout DRC, which had no
-verdict when its sign-off run was stopped. Not checked on this top: ``make hold-share-lane`` and ``make lane-utilization`` on
-the signed-off lane, and a scan capture mode, since only the func and shift
-modes are constrained.
+Not checked in run release_1_0: the kit's extra DRC decks on the top's
+GDS, which the release bars leave out (on the lane's GDS they pass in a run
+of their own), and a scan capture mode,
+since only the func and shift modes are constrained.

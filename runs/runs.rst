@@ -228,3 +228,13 @@ beside this file give the causes and fixes.
      - none
      - lane and top main decks pass; LVS match; top fails only record (no top row yet)
      - lane 62.4%, top 40.8%
+   * - release_1_0
+     - both
+     - built at cd107db, signed off by make at 36aa8c0
+     - GDS; SIGNOFF PASS at the release bars at both levels
+     - lane +0.094429 ns; top +0.45822 ns; flat +0.1278 ns
+     - 0
+     - lane +0.054768 ns; top +0.051802 ns; flat +0.0518 ns
+     - none
+     - main decks pass at both levels; lane extra decks pass (--only drc); top extra decks not run; LVS match
+     - lane 62.4%, top 40.8%
