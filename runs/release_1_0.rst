@@ -234,3 +234,25 @@ The release bars leave the kit's extra DRC rules out at levels of over
                deck alone took 4 h 44 min on one core on the top of run top_regions).
                make drc-extra in the release clone is the next step; the top's GDS
                has sha256 7cfeb821...b3b (make signoff's gds.sha256).
+
+Other mutant draws
+------------------
+
+``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3`` in the
+release clone at 36aa8c0, each with its own ``--out``, after make signoff:
+
+.. code-block:: text
+
+   hcu_lane    seed 2   29 of 30 (96.7%), control 19 of 20 (95%); survivors 14, 96
+               seed 3   29 of 30 (96.7%), control 19 of 20 (95%); survivors 7, 95
+   dinant_hcu  seed 2   28 of 30 (93.3%, 2 others proved equivalent), control 20 of 20;
+                        survivors 8 (the corrector's scale overflow condition), 12 (a
+                        bank's '!write' stuck at 1)
+               seed 3   27 of 30 (90%), control 18 of 20 (90%); survivors 18, 19, 26,
+                        90, 99
+
+The scores are those that the README gave before this run. The
+specification, Verification, gives the argument for each survivor.
+
+CI on c88605b: ``.ci/run`` with an empty HOME in a fresh clone, 12 passed,
+0 failed, in 647 s.

@@ -111,10 +111,10 @@ report, a review or a failing test, named in its commit.
 
 ## Known weaknesses
 
-- Other mutant draws (`signoff run ... --only mutants --seed N -j 4`, no
-  run record, on the databases of run top_regions and lane_signoff): top
-  seed 2 28 of 30 and 20 of 20, seed 3 27 of 30 and 18 of 20; lane seeds 2
-  and 3 29 of 30 and 19 of 20 each. The survivors left are argued in the
+- Other mutant draws (`signoff run ... --only mutants --seed N -j 3`, each
+  with its own `--out`, in the release clone at 36aa8c0, run release_1_0):
+  top seed 2 28 of 30 and 20 of 20, seed 3 27 of 30 and 18 of 20; lane
+  seeds 2 and 3 29 of 30 and 19 of 20 each, as measured before. The survivors left are argued in the
   specification, Verification. The lane's default draw leaves one control
   survivor (a clock gate's enable stuck at 1 in the corrector's adder
   operands).
