@@ -18,11 +18,11 @@ level). The top is built on that lane, with its logic placed by data flow
 in three regions and a hand-placed ``clk_ring`` trunk. The flat timing
 across both levels and the project's own checks in that run pass. The
 release bars leave the kit's extra DRC decks out at levels of over 10,000
-cells. On the lane's release GDS they pass in a sign-off run of their own
-(``--only drc``, 862 KLayout rules, 0 violations, the GDS's checksum the
-same before and after); on the top's they have not run yet, so release 1.0
-is not complete. Every figure is given with the run
-that made it, in a Run column or in the text.
+cells. They pass on both levels' release GDS in sign-off runs of their own
+(``--only drc``, 0 violations, each GDS's checksum the same before and
+after), the top's by ``make drc-extra``. This is release 1.0, commit
+36aa8c0. Every figure is given with the run that made it, in a Run column
+or in the text.
 
 Outline and pins
 ----------------
@@ -420,8 +420,8 @@ with the lane's fast model.
      - top
      - built by ``make top-gds``, with the layouts of the banks and of the
        lane. LVS matches, 11 of 11 items, and the main DRC decks pass, 3 of
-       3 items, at the release bars; the kit's extra decks have not run on
-       this GDS yet.
+       3 items, at the release bars; the kit's extra decks pass on this GDS
+       in a run of their own (``make drc-extra``, 0 violations).
      - release_1_0
    * - LEF abstract
      - lane
@@ -500,7 +500,8 @@ Each level is judged by one whole run of the sign-off command on its
 routed database. In run release_1_0 both levels pass at the release bars
 (``signoff run --release``, inside ``make signoff`` at commit 36aa8c0).
 At these bars the DRC of a level of over 10,000 cells runs the kit's main
-decks only.
+decks only. The extra decks then ran on the same GDS of each level, in
+sign-off runs of their own (``--only drc``), and pass with 0 violations.
 
 The flow's final report on the top of run release_1_0, with sign-off's
 capacitance scale, gives a worst ``clk_core`` slack of +0.45 ns for setup
@@ -598,7 +599,7 @@ The project's own checks cover what the sign-off command does not measure.
      - no error, every cover hit
      - no run record, see the Dinant-HCU specification, Verification
 
-Not checked in run release_1_0: the kit's extra DRC decks on the top's
-GDS, which the release bars leave out (on the lane's GDS they pass in a run
-of their own), and a scan capture mode,
-since only the func and shift modes are constrained.
+Not checked in run release_1_0: the kit's density rules, which apply after
+metal fill, at either level, and a scan capture mode, since only the func
+and shift modes are constrained. The GDS of both levels carries no metal
+fill, so metal fill and the density rules are left to the chip.

@@ -230,10 +230,35 @@ The release bars leave the kit's extra DRC rules out at levels of over
                release GDS (sha256 165d1a78...e420 before and after, sha256sum -c OK)
                PASS drc 3 of 3 items passed, 1,020 s: ran 862 KLayout rules,
                0 violations; note: density was not checked
-   dinant_hcu  not run in this session: over four hours on this die (the latch-up
-               deck alone took 4 h 44 min on one core on the top of run top_regions).
-               make drc-extra in the release clone is the next step; the top's GDS
-               has sha256 7cfeb821...b3b (make signoff's gds.sha256).
+   dinant_hcu  make drc-extra THREADS=8 in the release clone at 36aa8c0, build folder
+               of the release run, started 02:22 the next day: signoff run
+               signoff/dinant_hcu.toml --only drc -j 8, own --out, on the release GDS
+               (sha256 7cfeb821...b3b before and after, sha256sum --check OK)
+               PASS drc 3 of 3 items passed, 12,626 s: 0 violations; notes: hcu_lane a
+               black box (passed in the release run's lane report), the banks the
+               kit's black boxes, density was not checked
+               make drc-extra ended at 05:53 with exit status 0, 3 h 31 min in all
+
+Each deck of the top's run, from its log's start and its marker file's
+time. Sign-off ran four decks at a time and the latch-up deck on one
+thread, flat.
+
+.. code-block:: text
+
+   deck     time              markers
+   extra0   1 h 42 min        0
+   extra1   16 min            0
+   extra2   9 min             0
+   extra3   10 min            0
+   extra4   3 h 25 min        0          latch-up rules, one thread, flat
+   extra5   9 min             0
+   wells    12 min            0
+   front    8 min             0
+   back     6 min             0
+
+Neither level's run checked the kit's density rules ("density was not
+checked"), which apply after metal fill. The block carries no metal fill,
+so its density is left to the chip's fill.
 
 Other mutant draws
 ------------------

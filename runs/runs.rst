@@ -236,5 +236,5 @@ beside this file give the causes and fixes.
      - 0
      - lane +0.054768 ns; top +0.051802 ns; flat +0.0518 ns
      - none
-     - main decks pass at both levels; lane extra decks pass (--only drc); top extra decks not run; LVS match
+     - main decks pass at both levels; extra decks pass at both levels on the same GDS (--only drc; the top's by make drc-extra, 3 h 30 min); LVS match
      - lane 62.4%, top 40.8%

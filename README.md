@@ -8,16 +8,17 @@ in 16 SRAM banks and issues the indices of each block step.
 
 <img src="doc/images/dinant_hcu_routed.png" width="480" alt="dinant_hcu routed: four lanes along the north edge, the ring node under lane 0, the queue in the band above the banks and the walk in the bank channel">
 
-Both levels pass sign-off at the release bars: `make signoff
+Release 1.0 is commit 36aa8c0, and both levels pass sign-off at the
+release bars: `make signoff
 SIGNOFF_RUN=release_1_0 THREADS=8` gives **SIGNOFF PASS hcu_lane** and
 **SIGNOFF PASS dinant_hcu** (`signoff run --release` at each level, lock
 check included), with flat timing and every own check passing (run
 release_1_0: databases built by one make call from a clean checkout of
 cd107db, signed off by make at 36aa8c0, whose flow is the same). The
 release bars leave the kit's extra DRC decks out at levels of over 10,000
-cells. On the lane's release GDS they pass in a run of their own (`--only
-drc`, 0 violations, the GDS's checksum the same before and after); on the
-top's they have not run yet, so release 1.0 is not complete; see Release.
+cells. They pass on both levels' release GDS in runs of their own (`--only
+drc`, 0 violations, each GDS's checksum the same before and after); see
+Release.
 
 ## Targets
 
@@ -41,7 +42,7 @@ names another.
 | Top electrical | limits | 19 of 19 items | sign-off electrical |
 | Top die area | 16,900,000 um2 | 16,608,159 um2 (5,763.36 x 2,881.68 um) | sign-off placement |
 | Top IR drop | 1.5% | 0.074% (0.893 mV) | sign-off ir |
-| Top DRC, LVS | clean | main decks 3 of 3 (extra decks not run on this GDS); LVS match, 11 of 11 items | sign-off drc, lvs |
+| Top DRC, LVS | clean | 0 violations on the main decks and on the extra decks (`make drc-extra` on the same GDS, 3 h 30 min); LVS match, 11 of 11 items | sign-off drc, lvs |
 | Flat setup, hold | 0 ns | +0.1278 ns, +0.0518 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.135 ns, 0.345 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.658 ns, 0.151 ns | `make flat-timing` |
@@ -88,7 +89,7 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   refuses `--record` with `--release`, so `make signoff-record` writes the
   record in runs of its own, to be committed before the release run. At the release
   bars a top of over 10,000 cells is checked without the kit's extra DRC
-  rules; `make drc-extra` runs them on the same top GDS (over five hours),
+  rules; `make drc-extra` runs them on the same top GDS (3 h 31 min in run release_1_0),
   with the GDS's checksum before and after.
 - The project's own checks, for what the sign-off command does not measure:
   `make scan-shift-lane scan-shift-flat hold-share hold-share-lane
@@ -128,16 +129,29 @@ report, a review or a failing test, named in its commit.
   clock wires: on the extraction the ECO found the branches 0.06 to 0.35 ns
   early and delayed them again. The ECO's balance on the extraction is the
   last word (run clean_build, build 4).
-- The kit's extra DRC decks have not run on the top's release GDS. On the
-  top, the latch-up deck alone ran 4 h 44 min on one core at this die
-  size, so `make drc-extra` takes over four hours.
+- `make drc-extra` takes 3 h 31 min on the top (run release_1_0), most of
+  it in the kit's latch-up deck (3 h 25 min), which runs on one thread, so
+  it runs outside `make signoff` and CI. Neither level is checked against the kit's density rules, which
+  apply after metal fill; the block carries no metal fill.
 
 ## Release
 
-Release 1.0 is not complete: both levels pass sign-off at the release
-bars in one `make signoff` (run release_1_0), and the kit's extra DRC decks
-on its top GDS are still to run (`make drc-extra` in the release clone,
-with the GDS's checksum before and after).
+Release 1.0 is commit 36aa8c0. Its databases were built by one `make
+backend` from a clean checkout of cd107db and signed off by `make signoff
+SIGNOFF_RUN=release_1_0 THREADS=8` at 36aa8c0, whose flow is the same
+(run release_1_0). Later commits on main add only the release record, the
+documents, and the partition budgets that the release run wrote. What is
+signed off:
+
+| Level | Verdict | Bars | DRC decks |
+|---|---|---|---|
+| `hcu_lane` | SIGNOFF PASS, 29 checks | release (`--release`) | main decks in the release run; extra decks pass in a run of their own on the same GDS (1,020 s) |
+| `dinant_hcu` | SIGNOFF PASS, 31 checks | release (`--release`) | main decks in the release run; extra decks pass in `make drc-extra` on the same GDS (3 h 30 min) |
+| flat, own checks | FLAT TIMING PASS, every own check passes | the specification's targets | not applicable |
+
+Each GDS's sha256 was taken before and after its extra decks and is the
+release run's (lane 165d1a78...e420, top 7cfeb821...b3b). `signoff/pending`
+is empty. The open items are those under Known weaknesses.
 
 The release run was started at cd107db in a fresh clone with an empty
 build folder. `make backend` built both levels to GDS in 1 h 46 min. Its
