@@ -750,7 +750,9 @@ Floorplan
 
 The lane's figures come from its signed-off database, built in run
 lane_columns and signed off in run lane_signoff. The top's figures come
-from run top_regions, the top built by make on that lane.
+from run top_regions, the top built by make on that lane. Release 1.0
+(run release_1_0) was built by the same scripts, with the same die and core
+at both levels, and its figures are given in Verification.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -981,13 +983,13 @@ pins, and 1.5% for the top, judged with the lanes as blocks.
      - Run
    * - ``hcu_lane``
      - 1.5%
-     - 0.100% on VDD (1.2 mV) and 0.092% on VSS (1.1 mV) at 31.58 mW on the
+     - 0.100% on VDD (1.2 mV) and 0.093% on VSS (1.1 mV) at 31.56 mW on the
        func workload
-     - lane_signoff
+     - release_1_0
    * - ``dinant_hcu``
      - 1.5%
-     - 0.07% on VDD (0.89 mV) and 0.07% on VSS (0.81 mV)
-     - top_regions
+     - 0.074% on VDD (0.89 mV) and 0.067% on VSS (0.81 mV)
+     - release_1_0
 
 Clocking
 --------
@@ -1134,65 +1136,66 @@ corner except the clock slew.
      - Run
    * - lane insertion delay, flow report, with ``sg13g2_buf_2`` on the pin
      - 2.7 ns
-     - 2.540 ns
-     - lane_columns
+     - 2.408 ns
+     - release_1_0
    * - lane mean arrival, sign-off, with ``sg13g2_buf_2`` on the pin
      -
-     - 2.247 ns
-     - lane_signoff
+     - 2.124 ns
+     - release_1_0
    * - published lane latency, from the routed lane's database
      -
-     - 1.711 ns ``clk_core``, 0.681 ns ``clk_ring``
-     - lane_columns
+     - 1.693 ns ``clk_core``, 0.660 ns ``clk_ring``
+     - release_1_0
    * - lane skew, sign-off
      - 0.35 ns
-     - 0.260 ns
-     - lane_signoff
+     - 0.257 ns
+     - release_1_0
    * - lane port skew, sign-off (farthest port register from the mean)
      - 0.3 ns in sign-off
-     - 0.152 ns
-     - lane_signoff
+     - 0.165 ns
+     - release_1_0
    * - lane port-register window, flow report (earliest to latest)
      - 0.22 ns
      - 0.208 ns
-     - lane_columns
+     - release_1_0
    * - lane clock slew, sign-off, typical corner
      - 150 ps
      - 84 ps
-     - lane_signoff
+     - release_1_0
    * - ``clk_core`` at the lane pins, flat
      - 2.3 ns
-     - 2.001 to 2.036 ns
-     - top_regions
+     - 1.970 to 2.004 ns
+     - release_1_0
    * - ``clk_core`` spread between lane pins, flat
      - 0.08 ns
-     - 0.034 ns
-     - top_regions
+     - 0.019 ns
+     - release_1_0
    * - ``clk_ring`` spread between lane pins, flat
      - 0.08 ns
-     - 0.060 ns
-     - top_regions
+     - 0.062 ns
+     - release_1_0
    * - insertion delay across both levels, flat
      - 5.1 ns
-     - 4.225 ns
-     - top_regions
+     - 4.135 ns
+     - release_1_0
    * - ``clk_core`` skew across both levels, flat
      - 0.6 ns
-     - 0.410 ns
-     - top_regions
+     - 0.345 ns
+     - release_1_0
    * - ``clk_ring`` skew across both levels, flat
      - 0.6 ns
-     - 0.155 ns
-     - top_regions
+     - 0.151 ns
+     - release_1_0
    * - arrival spread at the four lanes' port registers, flat
      - 0.3 ns
-     - 0.286 ns
-     - top_regions
+     - 0.265 ns
+     - release_1_0
 
 The lane's insertion delay counts the SDC's driver on the clock pin, which
-adds 0.536 ns to the mean arrival, while in the top the trunk drives the
-pin. The lane registers arrive about 1.5 to 1.8 ns after their lane pin in
-flat timing, close to the 1.711 ns that the top balances to. ``make
+adds 0.431 ns to the mean arrival (2.124 ns against the published 1.693
+ns), while in the top the trunk drives the pin. In run top_regions the lane
+registers arrived about 1.5 to 1.8 ns after their lane pin in flat timing,
+close to the 1.711 ns that the top then balanced to. ``make
 flat-timing`` scales each level's extraction by sign-off's capacitance
 factor at the slow and the fast corner and times both modes.
 
@@ -1670,34 +1673,35 @@ returns in one cycle, a held fifth beat at a step's end, a stalled issue
 port), but no run yet forces a write to be still buffered when the last
 particle of a step is filed, as the second trace does.
 
-The lane is signed off. ``signoff run signoff/hcu_lane.toml`` on the lane
-of run lane_columns gave SIGNOFF PASS hcu_lane in run lane_signoff, with 28
-checks passing and frozen, macros, rebuilt, levels, faults and record not
-applicable. Its main figures are below, with the limit of the lane's
-sign-off configuration or the lane's share where there is one.
+Both levels are signed off in release 1.0 (run release_1_0). One make
+call built them from a clean checkout, and ``signoff run --release`` gave
+SIGNOFF PASS hcu_lane with 29 checks passing and SIGNOFF PASS dinant_hcu
+with 31. The kit's extra DRC decks, which the release bars leave out at
+this size, pass on the same GDS of each level in runs of their own. The
+lane's main figures are below, with the limit of the lane's sign-off
+configuration or the lane's share where there is one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run lane_signoff
+   * - Figure, run release_1_0
      - Value
      - Limit
    * - setup, slow corner, func
-     - +0.0959 ns
+     - +0.0944 ns
      - 0
    * - hold, fast corner
-     - +0.0627 ns
+     - +0.0548 ns
      - 0
    * - setup, slow corner, shift
      - +7.364 ns
      - 0
    * - clock latency, mean register arrival, slow corner, with
        ``sg13g2_buf_2`` on the pin
-     - 2.247 ns (the view published without that driver gives 1.711 ns,
-       run lane_columns)
+     - 2.124 ns (the view published without that driver gives 1.693 ns)
      -
    * - clock skew, port skew
-     - 0.260 ns, 0.152 ns
+     - 0.257 ns, 0.165 ns
      - 0.35 ns share, 0.3 ns
    * - clock slew, typical corner
      - 84 ps
@@ -1706,41 +1710,41 @@ sign-off configuration or the lane's share where there is one.
      - 0 pins over
      - 2.507 ns, 300 fF, 8
    * - utilization
-     - 62.4%, 739,940 um2 of cells in a 1,185,823 um2 core
+     - 62.4%, 739,827 um2 of cells in a 1,185,823 um2 core
      - 62%
    * - die
      - 1,360.80 x 907.20 um = 1,234,518 um2
      - 1,250,000 um2
    * - static IR drop
-     - 0.100% on VDD, 0.092% on VSS
+     - 0.100% on VDD, 0.093% on VSS
      - 1.5% share
    * - power, func workload, typical corner
-     - 31.58 mW, of which 11.23 mW in the clock
+     - 31.56 mW, of which 11.22 mW in the clock
      -
    * - wire, vias
-     - 2,282.4 mm, 318,845 vias, 0 router violations
+     - 2,279.6 mm, 318,655 vias, 0 router violations
      -
    * - DRC, LVS
-     - 0 violations (862 KLayout rules), LVS match
+     - 0 violations with the extra decks (862 KLayout rules), LVS match
      - clean
    * - cells at synthesis
      - 37,537
      -
 
-The top was built by make on the signed-off lane, with its logic placed by
-data flow in three regions, a ``clk_ring`` trunk and a clock balance after
-routing (run top_regions). Its sign-off passes every check that finished,
-among them slack (36 of 36 items), electrical, clocks, LVS, IR drop
-(0.07% on VDD and on VSS), power and mutants. Its KLayout DRC has no verdict, because
-the latch-up deck of the extra rules runs for 4 h 44 min on one core. On
-the earlier top of run top_signoff, with the same die, the DRC passes with
-the extra rules in 4 h 50 min (Top DRC in run top_regions). Flat timing on that top passes every
-figure: setup +0.1387 ns at the slow corner and hold +0.0327 ns at the fast
-one, the ``clk_core`` insertion delay (4.225 ns), skew (0.410 ns) and lane
-pins (0.034 ns), the ``clk_ring`` skew (0.155 ns) and lane pins (0.060 ns),
-and the port-register spread (0.286 ns). The checks that pass at each level
-are listed in the Dinant-HCU integration notes, What was checked, and every
-open item stands in ``signoff/pending``.
+The top is built by make on that lane, with its logic placed by data flow
+in three regions, a ``clk_ring`` trunk and a clock balance after routing.
+Its sign-off passes slack (+0.4582 ns setup, +0.0518 ns hold, 36 of 36
+items), electrical, clocks (skew 0.258 ns, port skew 0.117 ns), LVS, IR
+drop (0.074% on VDD, 0.067% on VSS), power (145.9 mW with the lanes) and
+mutants, and its DRC passes with the extra decks (``make drc-extra``, 3 h
+30 min, of which 3 h 25 min in the latch-up deck on one thread). Flat
+timing across both levels passes every figure: setup +0.1278 ns at the
+slow corner and hold +0.0518 ns at the fast one, the ``clk_core``
+insertion delay (4.135 ns), skew (0.345 ns) and lane pins (0.019 ns), the
+``clk_ring`` skew (0.151 ns) and lane pins (0.062 ns), and the
+port-register spread (0.265 ns). The checks that pass at each level are
+listed in the Dinant-HCU integration notes, What was checked, and
+``signoff/pending`` is empty.
 
 Known weaknesses
 ----------------
