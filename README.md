@@ -131,8 +131,14 @@ report, a review or a failing test, named in its commit.
   last word (run clean_build, build 4).
 - `make drc-extra` takes 3 h 31 min on the top (run release_1_0), most of
   it in the kit's latch-up deck (3 h 25 min), which runs on one thread, so
-  it runs outside `make signoff` and CI. Neither level is checked against the kit's density rules, which
-  apply after metal fill; the block carries no metal fill.
+  it runs outside `make signoff` and CI.
+- Neither level is checked against the kit's density rules, which apply
+  after metal fill. The block carries no metal fill, so both are left to
+  the chip.
+- The unit has 167,620 cells at synthesis against the requirements'
+  estimate of about 84,000. The specification, Size, gives the causes
+  (records in flight held in flops, FP32 units built for the 10 ns cycle,
+  queue tables in registers).
 
 ## Release
 
