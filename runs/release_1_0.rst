@@ -280,4 +280,5 @@ The scores are those that the README gave before this run. The
 specification, Verification, gives the argument for each survivor.
 
 CI on c88605b: ``.ci/run`` with an empty HOME in a fresh clone, 12 passed,
-0 failed, in 647 s.
+0 failed, in 647 s. The same on c895cce, after the extra decks'
+verdict was written into the documents: 12 passed, 0 failed, in 558 s.
