@@ -18,7 +18,7 @@ top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-picture: $(BUILD)/backend/dinant_hcu.png
-backend: lane-gds lane-views top-gds lane-picture lane-density top-picture handoff
+backend: lane-gds lane-views top-gds lane-picture lane-density top-picture lane-area top-area handoff
 
 # Each level's clock tree stage, and what it reads besides its checkpoint:
 # the top balances to the latency that the routed lane publishes.
@@ -122,3 +122,28 @@ $(BUILD)/backend/%_density.png: $(BUILD)/%/6_final.odb flow/scripts/density_pict
 
 # Hand-off views, notes and their manifest
 include flow/handoff.mk
+
+# Standard-cell area by class at each stage, from placement to the final
+# database (flow/scripts/area_classes.py). The report fails on a buffer whose
+# name tells no purpose, a missing stage database or classes that do not add
+# up; make area-classes-fails shows it passing on the lane's database of
+# AREA_STAGE and failing on the damage of tests/cases/area_classes_damage.py.
+.PHONY: lane-area top-area area-classes-fails
+lane-area: $(LANE)/reports/area_classes.txt
+top-area: $(TOP)/reports/area_classes.txt
+AREA_CLASSES = openroad -python -no_init -no_splash -exit flow/scripts/area_classes.py --
+
+$(BUILD)/%/reports/area_classes.txt: $(BUILD)/%/6_final.odb flow/scripts/area_classes.py
+	$(AREA_CLASSES) --build $(BUILD)/$* --level $* --out $@ > $(BUILD)/$*/logs/area_classes.log 2>&1 || \
+	  { tail -20 $(BUILD)/$*/logs/area_classes.log; exit 1; }
+	grep -A 16 "^6_final" $@
+
+AREA_STAGE ?= 6_final
+area-classes-fails:
+	$(AREA_CLASSES) --build $(LANE) --level hcu_lane --stages $(AREA_STAGE) \
+	  --out $(LANE)/reports/area_classes_$(AREA_STAGE).txt > $(LANE)/logs/area_classes_$(AREA_STAGE).log 2>&1
+	! $(AREA_CLASSES) --build $(LANE) --level hcu_lane --stages $(AREA_STAGE) --damage tests/cases/area_classes_damage.py \
+	  --out $(LANE)/reports/area_classes_damaged.txt > $(LANE)/logs/area_classes_damaged.log 2>&1
+	grep "^fail" $(LANE)/reports/area_classes_damaged.txt
+	grep -q "^fail unknown_buffer $(AREA_STAGE) mystery_buffer" $(LANE)/reports/area_classes_damaged.txt
+	grep -q "^AREA CLASSES FAIL" $(LANE)/reports/area_classes_damaged.txt
