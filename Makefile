@@ -63,7 +63,7 @@ $(BUILD)/%/stamps/2_floorplan: FORCE
 	  flow/scripts/pins.tcl flow/scripts/check_macros.tcl $(wildcard flow/$*/*.tcl)
 
 $(BUILD)/%/stamps/3_place: FORCE
-	@flow/scripts/stamp.sh $@ flow/place.tcl flow/scripts/scan_chains.tcl
+	@flow/scripts/stamp.sh $@ flow/place.tcl flow/scripts/scan_chains.tcl flow/scripts/ties.tcl flow/scripts/groups.tcl
 
 # The views' stamp holds the checkpoint's content too, so that views from
 # another checkpoint are written again.

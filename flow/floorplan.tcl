@@ -20,7 +20,8 @@ set_routing
 # ABC's buffers go, since repair sizes the nets again after placement. Each
 # tie cell then gets one pin, since repair leaves constant nets unbuffered.
 # Every flop of the kit has a reset, so each flop without one holds its
-# reset pin on a tie cell of its own, about 5% of the lane's area.
+# reset pin on a tie cell. Placement groups the pins by 8 on one tie once
+# they have their places (flow/scripts/ties.tcl).
 remove_buffers
 set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_low_cell] 0] library]]
 repair_tie_fanout -separation 5.0 $tie_library/$tie_low_cell/$tie_low_pin

@@ -17,6 +17,10 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Ties
+source flow/scripts/ties.tcl
+group_ties 8 80.0
+
 # Scan chains
 source flow/scripts/scan_chains.tcl
 
