@@ -38,7 +38,7 @@ gds_cells_dinant_hcu := $(gds_cells_hcu_lane) $(PLATFORM_DIR)/gds/$(SRAM).gds $(
 $(BUILD)/%/stamps/4_cts: $$(cts_inputs_$$*) FORCE
 	@flow/scripts/stamp.sh $@ $(cts_script_$*) $(cts_inputs_$*) flow/scripts/port_registers.tcl \
 	  flow/scripts/clock_report.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/clock_trunk.tcl \
-	  flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl
+	  flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_leaves.tcl flow/scripts/groups.tcl
 
 # The top's route stage begins with a session of its own that balances the
 # clock branches on global-route parasitics (flow/route_clock.tcl).

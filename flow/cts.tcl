@@ -6,6 +6,7 @@ source flow/scripts/clock_report.tcl
 source flow/scripts/rebuffer_chains.tcl
 source flow/scripts/clock_fanout.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/clock_leaves.tcl
 
 # Port-register branches
 # The port registers of each clock hang on buffers of their own, one for the
@@ -49,23 +50,104 @@ foreach clock {clk_core clk_ring} {
 }
 detailed_placement
 
-# Tree
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# 8 sinks at most and long nets get a buffer every 150 um. No non-default
-# rule is applied, since timing repair on a tree that has one can stop at
-# ODB-0445 in this OpenROAD.
-set_dont_use $dont_use_cells
-clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 150 \
-  -repair_clock_nets \
-  -apply_ndr none
-split_clock_fanout 8
-detailed_placement
+# Two ways to the tree, chosen by clock_leaves in the level's configuration
+# (FLOW_CLOCK_LEAVES in the environment overrides it, for trial trees):
+# "builder", release 1.0's tree, whose builder clusters the sinks itself, and
+# "grouped", full leaves by grouping under a tree that the builder builds
+# above them.
+if {[info exists ::env(FLOW_CLOCK_LEAVES)]} {
+  set clock_leaves $::env(FLOW_CLOCK_LEAVES)
+}
+puts "clock leaves: $clock_leaves"
+if {$clock_leaves eq "builder"} {
+  # Tree
+  # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+  # 8 sinks at most and long nets get a buffer every 150 um. No non-default
+  # rule is applied, since timing repair on a tree that has one can stop at
+  # ODB-0445 in this OpenROAD.
+  set_dont_use $dont_use_cells
+  clock_tree_synthesis \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 150 \
+    -repair_clock_nets \
+    -apply_ndr none
+  split_clock_fanout 8
+  detailed_placement
+} elseif {$clock_leaves eq "grouped"} {
+  # Leaves
+  # Every register clock net gets full leaves by grouping (clock_leaves.tcl):
+  # sg13g2_buf_4 on the core, sg13g2_buf_16 on the port-register nets, whose
+  # window in the lane's budget is narrow and whose leaves are kept strong and
+  # of equal size, so that one leaf's load does not move its registers apart.
+  set port_root_nets {}
+  foreach group_net [$block getNets] {
+    if {[regexp {(^|/)clk_(core|ring)_(north|south|ports)[0-9]*$} [$group_net getName]]} {
+      lappend port_root_nets [$group_net getName]
+    }
+  }
+  set register_nets {}
+  set leaf_masters [dict create]
+  foreach clock_net [$block getNets] {
+    if {[llength [register_clock_points $clock_net]] < 2} continue
+    lappend register_nets $clock_net
+    dict set leaf_masters [$clock_net getName] \
+      [expr {[$clock_net getName] in $port_root_nets ? $port_leaf_cell : $leaf_cell}]
+  }
+  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8]
+  puts "clock leaves: [llength $leaf_nets] leaves"
+  detailed_placement
+
+  # Nets for the builder: the clock ports' nets, the port roots' nets and each
+  # gated net with more than gated_tree_loads leaves. The rest, the leaf nets
+  # and the smaller gated nets, are complete as they stand.
+  set tree_nets {}
+  foreach clock_net [$block getNets] {
+    set loads 0
+    set gated 0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {[llength [$clock_net getBTerms]] && [$clock_net getName] in {clk_core clk_ring}} {
+      lappend tree_nets [$clock_net getName]
+    } elseif {[$clock_net getName] in $port_root_nets || ($gated && $loads > $gated_tree_loads)} {
+      lappend tree_nets [$clock_net getName]
+    }
+  }
+  puts "clock tree nets: [llength $tree_nets]"
+
+  # Tree
+  # The builder takes the leaves as its sinks and builds the levels above them,
+  # 8 loads a buffer at most, the kit's fanout limit, with a buffer every 150
+  # um on long nets. A net that already holds a cell of the builder's list is
+  # skipped (CTS-0105), so neither the port roots' sg13g2_buf_8 nor the leaves'
+  # cells are in the list. The leaf nets themselves are skipped. No
+  # non-default rule is applied, since timing repair on a tree that has one can
+  # stop at ODB-0445 in this OpenROAD.
+  set_dont_use $dont_use_cells
+  clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
+    -buf_list $tree_cells \
+    -root_buf $tree_root_cell \
+    -sink_clustering_buffer $tree_sink_cell \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 150 \
+    -repair_clock_nets \
+    -apply_ndr none
+  split_clock_fanout 8
+  detailed_placement
+} else {
+  error "clock_leaves is $clock_leaves, not builder or grouped"
+}
 
 # Constraints on the built tree
 # The port budgets count from the mean clock arrival at the registers, which

@@ -82,3 +82,24 @@ set scan_chains {
   1 clk_core
   2 clk_ring
 }
+
+# Clock tree
+# clock_leaves: "builder" for release 1.0's tree, "grouped" for leaves by
+# grouping under a tree that the builder builds above them, with the cells
+# below (flow/cts.tcl). The grouped tree is on trial (runs/lane_tree_trials.rst).
+set clock_leaves builder
+set leaf_cell sg13g2_buf_4
+set port_leaf_cell sg13g2_buf_16
+set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
+set tree_root_cell sg13g2_buf_16
+set tree_sink_cell sg13g2_buf_16
+foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+# Gated nets of more leaves than this get a builder tree (0: all, run tree_t3)
+set gated_tree_loads 0
+if {[info exists ::env(FLOW_GATED_TREE_LOADS)]} {
+  set gated_tree_loads $::env(FLOW_GATED_TREE_LOADS)
+}

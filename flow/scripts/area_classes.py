@@ -86,6 +86,21 @@ def clock_tree(block, clock_ports):
     return found
 
 
+def clock_net_fanout(block, clock_ports):
+    """Clock nets (driven by a clock port or a clock-tree cell) and their widest fanout."""
+    clock = clock_tree(block, clock_ports)
+    widest = 0
+    nets = 0
+    for net in block.getNets():
+        driver = net.getFirstOutput()
+        on_port = any(bterm.getName() in clock_ports for bterm in net.getBTerms())
+        if not on_port and (driver is None or driver.getInst().getId() not in clock):
+            continue
+        nets += 1
+        widest = max(widest, sum(1 for iterm in net.getITerms() if iterm.isInputSignal()))
+    return nets, widest
+
+
 def fanout_sources(block):
     """For each fanout-repair buffer, the net at the root of its tree."""
     sources = collections.Counter()
@@ -219,6 +234,8 @@ def main():
                 clock_total[1] += area
         lines.append(f"  {'clock tree, all':40s} {clock_total[0]:7d} {clock_total[1]:10.0f}"
                      f" {100 * clock_total[1] / total[1]:6.1f}%")
+        clock_nets, widest = clock_net_fanout(block, clock_ports)
+        lines.append(f"  clock nets: {clock_nets}, widest fanout {widest}")
         buf1 = buf1_share(block)
         lines.append("  sg13g2_buf_1 by purpose: " + ", ".join(f"{k} {v}" for k, v in buf1.most_common()))
         sources = fanout_sources(block)

@@ -1,0 +1,63 @@
+# Clock leaves by grouping, for both levels
+# The tree builder's sink clustering left the lane's leaves at 5.0 sinks on
+# average (1,020 leaves, 577 of them with 4 sinks) with clustering set to 8
+# within 100 um, and put an sg13g2_buf_16 on every leaf (release 1.0). Here
+# the registers of each clock net are cut into groups of equal size of at most
+# the kit's fanout limit, by halving the set along the longer side of its
+# spread until each part is small enough, and each group gets a leaf buffer at
+# its centre. The builder then builds the levels above the leaves. The leaf
+# buffers are marked as netlist cells, so that the builder takes them as
+# sinks and does not skip their nets (CTS-0105).
+
+source flow/scripts/groups.tcl
+
+# Registers' clock pins on a net, as points (clock gates are left out)
+proc register_clock_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  return $points
+}
+
+# Leaf buffers on each net of nets, the master given for each net in masters
+# (a dict from net name to cell). Each group of a net's registers gets a
+# buffer of that cell at its centre. Returns the leaf nets.
+proc group_clock_leaves {nets masters limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_nets {}
+  foreach net $nets {
+    set points [register_clock_points $net]
+    if {[llength $points] < 2} continue
+    set master [dict get $masters [$net getName]]
+    set index 0
+    set sizes {}
+    foreach group [split_points $points $limit] {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set iterm [lindex $point 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set x [expr {$x + double([lindex $point 1]) / $dbu / [llength $group]}]
+        set y [expr {$y + double([lindex $point 2]) / $dbu / [llength $group]}]
+      }
+      set name "[string map {/ _ \[ _ \] _ . _} [$net getName]]_leaf$index"
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] \
+        -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]]
+      $inst setSourceType NETLIST
+      set leaf_net [[$inst getFirstOutput] getNet]
+      $leaf_net setSigType CLOCK
+      lappend leaf_nets $leaf_net
+      lappend sizes [llength $group]
+      incr index
+    }
+    puts [format "clock leaves: %s, %d registers in %d leaves of %s (%s)" [$net getName] \
+      [llength $points] $index $master [join [lsort -unique -integer $sizes] ,]]
+  }
+  return $leaf_nets
+}

@@ -1,0 +1,142 @@
+Lane clock tree trials (release 1.1)
+====================================
+
+Release 1.0's lane tree holds 1,876 cells of 79,830 um2 at the clock-tree
+stage, 10.9% of the lane's standard-cell area: 1,688 buffers, nearly all
+``sg13g2_buf_16``, and 122 dummy loads (``runs/area_classes_release_1_0.txt``).
+The builder clustered the sinks itself and left 1,020 leaves of 5.0 sinks on
+average, 577 of them with 4. Release 1.1's bound for the lane's clock-tree
+cells is 30,000 um2.
+
+Each trial below ran the lane's clock-tree stage (``flow/cts.tcl``) on release
+1.0's placement (``3_place.odb`` of run release_1_0) with four threads, in a
+folder of its own, with ``FLOW_CLOCK_LEAVES=grouped`` and the other settings
+named. Area is from ``flow/scripts/area_classes.py`` on each trial's
+``4_cts.odb``; the clock figures are the stage's own clock report at the
+slow corner (insertion, skew, port-register window) and its slack report, on
+placement parasitics. None of the trials went on to routing. A trial is run as:
+
+.. code-block:: text
+
+   mkdir -p build/trials/NAME && ln -s RELEASE_BUILD/hcu_lane/3_place.odb build/trials/NAME/
+   FLOW_CLOCK_LEAVES=grouped FLOW_GATED_TREE_LOADS=0 FLOW_THREADS=4 FLOW_LEVEL=hcu_lane \
+     FLOW_OUT=build/trials/NAME FLOW_DESIGN=designs/hcu_lane.json \
+     openroad -no_init -no_splash -exit flow/cts.tcl
+
+``FLOW_GATED_TREE_LOADS`` (8 in tree_t2, 0 after), ``FLOW_TREE_CELLS`` and
+``FLOW_TREE_SINK_CELL`` override the lane's configuration for a trial.
+
+The grouped tree
+----------------
+
+``clock_leaves grouped`` (``flow/scripts/clock_leaves.tcl``) cuts the
+registers of every clock net into groups of equal size of at most 8 by
+halving along the longer side of their spread (``flow/scripts/groups.tcl``),
+and puts a leaf buffer at each group's centre: ``sg13g2_buf_4`` on the core,
+``sg13g2_buf_16`` on the port-register nets. The leaves are marked as netlist
+cells, so that the builder takes them as sinks instead of skipping their nets
+(CTS-0105 is raised only for the builder's own cells of source type timing),
+and the builder builds the levels above them on the nets given by
+``-clk_nets``. The port roots stay on ``sg13g2_buf_8``, placed before the
+tree, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Cells at 4_cts
+     - Clock tree
+     - Skew (before leaf balance)
+     - Port window
+     - Setup, hold
+     - Hold buffers
+   * - release 1.0
+     - builder clusters the sinks
+     - 734,729 um2
+     - 79,830 um2, 1,876 cells
+     - 0.319 ns, 3 delay cells
+     - 0.242 ns
+     - +0.04, +0.05 ns
+     - 0.41%
+   * - tree_t1
+     - grouped, no ``-clk_nets``
+     - 783,610 um2
+     - not measured
+     - 0.286 ns, 159 delay cells
+     - 0.154 ns
+     - -0.12, +0.05 ns
+     - 0.38%
+   * - tree_t2
+     - grouped, builder on the ports' and port roots' nets and on gated
+       nets of more than 8 leaves
+     - 705,324 um2
+     - 43,219 um2, 2,432 cells
+     - 0.690 ns (2.601 ns), 1,552 delay cells
+     - 0.242 ns
+     - -0.10, +0.01 ns
+     - 1.42%
+   * - tree_t3
+     - grouped, builder on every gated net too
+     - 692,315 um2
+     - 37,335 um2, 1,695 cells
+     - 0.442 ns (1.222 ns), 613 delay cells
+     - 0.144 ns
+     - +0.07, +0.04 ns
+     - 0.43%
+   * - tree_t4
+     - as tree_t3, builder list ``sg13g2_buf_4 sg13g2_buf_16`` and
+       ``-sink_clustering_buffer sg13g2_buf_4``
+     - 692,469 um2
+     - 37,467 um2, 1,695 cells
+     - 0.442 ns (1.222 ns), 613 delay cells
+     - 0.144 ns
+     - +0.09, +0.04 ns
+     - 0.44%
+
+In tree_t3 and tree_t4 every clock net is within the fanout limit of 8
+(1,659 clock nets, widest fanout 8, from the area report). The mean clock_core
+arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
+same stage.
+
+What each trial decided
+-----------------------
+
+- tree_t1: without ``-clk_nets`` the builder follows every leaf buffer into
+  its net and builds a tree of its own on each leaf of 8 sinks (680 trees of
+  3 buffers), so the area grew by 48,881 um2. The port-register nets also got
+  ``sg13g2_buf_4`` leaves, since their names carry a number that the first
+  pattern missed. Both are fixed in the later trials.
+- tree_t2: a gated net with 8 leaves or fewer was left to its clock gate,
+  an ``sg13g2_lgcp_1``, which drives its leaves slowly: the leaves' arrivals
+  spread from 1.39 to 3.99 ns, and the leaf balance added 1,552 delay cells
+  (20,104 um2) and still left 0.690 ns of skew and a setup miss.
+- tree_t3: every gated net gets a builder tree, with a strong root buffer
+  after its gate. Skew before the leaf balance is 1.222 ns; after 613 delay
+  cells it is 0.442 ns, within the 0.6 ns limit, and setup, hold and the
+  port-register window are met at this stage. The clock tree is 37,335 um2,
+  over the 30,000 um2 bound.
+- tree_t4: the builder's sink-cluster cell does not act on these sinks
+  (the leaves are taken as macro sinks), and the builder's own levels stay on
+  ``sg13g2_buf_16`` chosen by characterisation: the area is unchanged.
+
+Where the area is
+-----------------
+
+In tree_t3 the 646 grouped leaves take about 10,700 um2 (609
+``sg13g2_buf_4`` and 37 ``sg13g2_buf_16``), the builder's levels above them
+about 18,900 um2 in about 595 cells (mostly ``sg13g2_buf_16``, with a root
+buffer for each of the 67 nets that it builds), the delay cells of the leaf
+balance 5,289 um2 and the clock gates 2,036 um2. The next attempt is to give
+the gated nets a single ``sg13g2_buf_4`` or ``sg13g2_buf_8`` root of their own
+in place of a builder tree, which takes both the builder's per-net roots and
+most of the balance cells, and to drive the levels above the leaves with
+smaller cells.
+
+State
+-----
+
+The flow keeps ``clock_leaves builder`` (release 1.0's tree) as the lane's
+setting, since no grouped tree has been routed. tree_t3 is the best trial so
+far: it meets the clock limits at this stage and misses the 30,000 um2 bound
+by 7,335 um2.
