@@ -71,3 +71,19 @@ reason = "the status snapshot changes only while the handshake is idle, and the 
 what = "constant_output"
 names = ["rec_out*_header[21]", "rec_out*_header[22]", "rec_out*_header[23]", "rec_out*_header[24]", "rec_out*_header[25]", "rec_out*_header[26]", "rec_out*_header[27]", "rec_out*_header[28]", "rec_out*_header[29]", "rec_out*_header[30]", "rec_out*_header[31]"]
 reason = "header bits 31 to 21 are reserved and zero on output"
+
+# Release 1.1: area and clock-power recovery at frozen RTL (the project's own
+# goals, beside the specification's limits; specification, Release 1.1). The
+# top's cell area and power have no bound and are recorded beside release
+# 1.0's.
+[[goal]]
+figure = "die_area_um2"
+max = 15500000
+
+[[goal]]
+figure = "top_cell_area_um2"
+value = "cell_area_um2"
+
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw"

@@ -90,3 +90,17 @@ reason = "header bits 31 to 21 are reserved and zero on output"
 what = "unread_input"
 names = ["rec_in_header[21]", "rec_in_header[22]", "rec_in_header[23]", "rec_in_header[24]", "rec_in_header[25]", "rec_in_header[26]", "rec_in_header[27]", "rec_in_header[28]", "rec_in_header[29]", "rec_in_header[30]", "rec_in_header[31]"]
 reason = "header bits 31 to 21 are reserved and ignored on input"
+
+# Release 1.1: area and clock-power recovery at frozen RTL (the project's own
+# goals, beside the specification's limits; specification, Release 1.1)
+[[goal]]
+figure = "cell_area_um2"
+max = 670000
+
+[[goal]]
+figure = "power_mw"
+max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1140000

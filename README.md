@@ -95,6 +95,12 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   `make scan-shift-lane scan-shift-flat hold-share hold-share-lane
   lane-utilization lane-channels flat-timing`, and each `*-fails` target
   shows its check failing on a bad input from `tests/cases/`.
+- `make lane-area top-area` (part of `make backend`) write each level's
+  standard-cell area by class at each stage from placement to the final
+  database (`flow/scripts/area_classes.py`): scan flops, clock tree, ties,
+  port, hold and repair buffers by the repair that added them, and logic.
+  `make area-classes-fails` shows it failing on a buffer whose name tells no
+  purpose (CI runs it on the placed lane).
 - `make model` runs the Murphi models.
 
 Documents are in `doc/`: the specification, the interface, the design
@@ -170,3 +176,29 @@ stage's inputs changed in content. Both flow fixes of run clean_build, build
 f877df2) with 0.45% hold buffers, and the capacitance item that build 3
 failed passes. The record of the run, its wall times and every figure
 against the README's earlier ones, is `runs/release_1_0.rst`.
+
+## Release 1.1, in progress
+
+Release 1.1 takes back area and clock power by flow work alone, with the
+RTL frozen and the benches locked (specification, Release 1.1). Its goals
+stand as `[[goal]]` entries in `signoff/hcu_lane.toml` and
+`signoff/dinant_hcu.toml`: lane cells after routing at most 670,000 um2,
+lane power at most 28.0 mW, lane die at most 1,140,000 um2 and top die at
+most 15,500,000 um2, with the top's cell area and power recorded. The
+lane's clock-tree cells have a bound of 30,000 um2, read from the area
+report. Every release 1.0 target stays. Main's flow already differs from
+release 1.0's (ties are grouped in placement), so release 1.0 is built from
+its own commit, 36aa8c0.
+
+| Work | State | Run |
+|---|---|---|
+| Area by class at each stage | in `make backend`; release 1.0's excerpt in `runs/area_classes_release_1_0.txt` | release_1_0 databases |
+| Ties, up to 8 pins within 80 um on one tie | in placement at both levels; lane 742 ties (5,385 um2) in place of 4,907 (35,613 um2), top 750 in place of 3,981, at placement | `runs/tie_groups.rst` |
+| Lane tree by grouped leaves | on trial, not the lane's setting; best trial 37,335 um2 of clock-tree cells (release 1.0: 79,830) with skew 0.442 ns and slack met at the tree stage, over the 30,000 um2 bound | `runs/lane_tree_trials.rst` |
+| Repair buffers by purpose | reported; 3,928 of the lane's 4,369 sg13g2_buf_1 at the tree stage are fanout repair, which the fanout limit of 8 asks for, 880 of them on the scan enable (5,037 loads) | `runs/area_classes_release_1_0.txt` |
+| Outlines, top tree and ties, power, records, release run | not started | |
+
+Open: no build with grouped ties has been routed, so LVS and the antenna
+check on them, the goals and every release 1.0 target are still to be shown
+on a full build. None of the release 1.1 goals is met by a routed database
+yet.
