@@ -123,6 +123,19 @@ if {$clock_leaves eq "builder"} {
   }
   puts "clock tree nets: [llength $tree_nets]"
 
+  # Gated nets left to their gates get buffer levels of their own, so that
+  # each gate drives one buffer (gated_root_cell; none in run tree_t3).
+  if {$gated_root_cell ne ""} {
+    foreach clock_net [$block getNets] {
+      if {[$clock_net getName] in $tree_nets} continue
+      set driver [$clock_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+      if {![string match *_leaf* [[[lindex [lmap i [$clock_net getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getInst] getName]]} continue
+      buffer_gated_net $clock_net $gated_root_cell 8
+    }
+    detailed_placement
+  }
+
   # Tree
   # The builder takes the leaves as its sinks and builds the levels above them,
   # 8 loads a buffer at most, the kit's fanout limit, with a buffer every 150

@@ -94,8 +94,20 @@ tree, as in release 1.0.
      - +0.09, +0.04 ns
      - 0.44%
 
-In tree_t3 and tree_t4 every clock net is within the fanout limit of 8
-(1,659 clock nets, widest fanout 8, from the area report). The mean clock_core
+   * - tree_t5
+     - grouped, builder on the ports' and port roots' nets only; each gated
+       net's leaves under ``sg13g2_buf_8`` levels of their own
+       (``FLOW_GATED_TREE_LOADS=1000 FLOW_GATED_ROOT_CELL=sg13g2_buf_8``)
+     - 691,332 um2
+     - 34,722 um2, 1,977 cells
+     - 0.880 ns (2.032 ns), 1,065 delay cells
+     - 0.095 ns
+     - +0.05, +0.00 ns
+     - 0.67%
+
+In tree_t3, tree_t4 and tree_t5 every clock net is within the fanout limit of 8
+(1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5, widest fanout
+8, from the area report). The mean clock_core
 arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
 same stage.
 
@@ -120,6 +132,15 @@ What each trial decided
   (the leaves are taken as macro sinks), and the builder's own levels stay on
   ``sg13g2_buf_16`` chosen by characterisation: the area is unchanged.
 
+- tree_t5: with the builder's per-net trees replaced by ``sg13g2_buf_8``
+  levels after each gate, the tree's buffers fell to 22,121 um2, but the
+  gated branches arrived up to 3.41 ns against 1.39 ns for the earliest
+  leaves. The leaf balance only delays early leaves: it added 1,065 delay
+  cells (10,166 um2) and left 0.880 ns of skew, over the 0.6 ns limit. Failed.
+  The late branches start at the clock gates, single ``sg13g2_lgcp_1`` cells
+  (the kit's only gate size) that placement puts by their enable logic and
+  not by their registers.
+
 Where the area is
 -----------------
 
@@ -127,16 +148,17 @@ In tree_t3 the 646 grouped leaves take about 10,700 um2 (609
 ``sg13g2_buf_4`` and 37 ``sg13g2_buf_16``), the builder's levels above them
 about 18,900 um2 in about 595 cells (mostly ``sg13g2_buf_16``, with a root
 buffer for each of the 67 nets that it builds), the delay cells of the leaf
-balance 5,289 um2 and the clock gates 2,036 um2. The next attempt is to give
-the gated nets a single ``sg13g2_buf_4`` or ``sg13g2_buf_8`` root of their own
-in place of a builder tree, which takes both the builder's per-net roots and
-most of the balance cells, and to drive the levels above the leaves with
-smaller cells.
+balance 5,289 um2 and the clock gates 2,036 um2. tree_t5 took the builder's per-net
+roots out but moved the balance cells' area up by about as much. The next
+attempt is to place each clock gate at the centre of its registers before
+the tree, so that its own buffers stay short, and to drive the builder's
+levels above the leaves with smaller cells.
 
 State
 -----
 
 The flow keeps ``clock_leaves builder`` (release 1.0's tree) as the lane's
 setting, since no grouped tree has been routed. tree_t3 is the best trial so
-far: it meets the clock limits at this stage and misses the 30,000 um2 bound
-by 7,335 um2.
+far that meets the clock limits at this stage; it misses the 30,000 um2
+bound by 7,335 um2. tree_t5 is smaller (34,722 um2) but misses the skew
+limit.

@@ -93,7 +93,8 @@ set port_leaf_cell sg13g2_buf_16
 set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
 set tree_root_cell sg13g2_buf_16
 set tree_sink_cell sg13g2_buf_16
-foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell} {
+set gated_root_cell ""
+foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell} {
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
   }

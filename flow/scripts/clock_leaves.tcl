@@ -61,3 +61,43 @@ proc group_clock_leaves {nets masters limit} {
   }
   return $leaf_nets
 }
+
+# Gated nets without a builder tree: the loads of each net (leaf buffers) are
+# grouped by at most limit under buffers of cell, level by level, until one
+# buffer drives them all, so that the clock gate drives a single buffer.
+proc buffer_gated_net {net cell limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set level 0
+  while 1 {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    if {[llength $points] <= 1} break
+    set groups [split_points $points $limit]
+    set index 0
+    foreach group $groups {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set iterm [lindex $point 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set x [expr {$x + double([lindex $point 1]) / $dbu / [llength $group]}]
+        set y [expr {$y + double([lindex $point 2]) / $dbu / [llength $group]}]
+      }
+      set name "[string map {/ _ \[ _ \] _ . _} [$net getName]]_gated${level}_$index"
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
+        -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]]
+      $inst setSourceType NETLIST
+      [[$inst getFirstOutput] getNet] setSigType CLOCK
+      incr index
+    }
+    incr level
+    if {[llength $groups] == 1} break
+  }
+  return $level
+}
