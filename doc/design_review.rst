@@ -6,8 +6,8 @@ requirements and the plan, and a second set of cases was found later by
 reading the plan against the requirements. Each row gives the failing case,
 its severity, the fix that the plan or the design now carries, and the test
 or run that covers it. Rows R1 to R11 are from the first review, S1 to S5
-from the second, and Q1 to Q3 from the review of the queue's change to
-serial filing. The results in the last column are those of each level's
+from the second, Q1 to Q3 from the review of the queue's change to
+serial filing, and R12 to R15 from the review of release 1.1's plan. The results in the last column are those of each level's
 last whole sign-off run, and of the flat timing on the routed levels. For
 the lane that is run lane_signoff, SIGNOFF PASS on the RTL frozen at commit
 c29eda7. For the top it is run top_backend, built on the earlier lane of run
@@ -215,3 +215,46 @@ that rebuild replaces them.
      - None. ``ins_ready`` is an inner port of the top, the queue needs no
        configuration to file, and no lane holds a particle before a fill.
      - not covered. No bench run or check exercises it
+   * - R12
+     - The lane's port-register roots are ``sg13g2_buf_8`` cells placed
+       before the tree, and the tree builder skips a net that already
+       holds one of its own cells. With ``sg13g2_buf_8`` in the builder's
+       list for the inner levels, both root nets would be skipped and the
+       clock pins would drive thousands of registers.
+     - high
+     - ``sg13g2_buf_8`` stays out of the builder's list. The grouped leaves
+       are marked as netlist cells, which the builder takes as sinks: it
+       raises the skip only for its own cells of source type timing.
+     - lane tree trials tree_t2 to tree_t5: both root nets built, every
+       clock net within the fanout limit of 8 in tree_t3 to tree_t5
+       (``runs/lane_tree_trials.rst``). Not yet on a routed lane
+   * - R13
+     - Release 1.0 already clustered at 8 sinks within 100 um and still
+       built 1,020 leaves of 5.0 sinks, so smaller cells alone would leave
+       the clock tree near 27,000 to 32,500 um2.
+     - medium
+     - Leaves are filled by grouping (``flow/scripts/clock_leaves.tcl``),
+       with a bound of 30,000 um2 on the lane's clock-tree cells, judged on
+       trial trees at placement before a full build.
+     - area report on each trial (``flow/scripts/area_classes.py``): 646
+       leaves of 7 or 8 registers; best tree that meets the clock limits
+       37,335 um2 (tree_t3), over the bound. Open
+   * - R14
+     - The lane's port-register window is 0.208 ns against its 0.22 ns
+       share. A leaf of 4 registers beside leaves of 8 moves its registers
+       by up to 26 ps on ``sg13g2_buf_2`` leaves, which the leaf balance's
+       0.10 ns tolerance cannot take out.
+     - medium
+     - The port-register nets keep ``sg13g2_buf_16`` leaves, and grouping
+       gives them equal sizes (7 or 8 registers).
+     - window at the tree stage 0.144 ns (tree_t3) and 0.095 ns (tree_t5)
+       against 0.242 ns for release 1.0 at the same stage. The routed
+       window and the flat port-register spread are still to be measured
+   * - R15
+     - The plan's outline figures for 655,000 um2 of lane cells were wrong:
+       the outline rule gives 221 rows and a die of 1,286.88 x 858.06 um,
+       a lane row 296 um shorter and a top near 14.95 mm2.
+     - low
+     - The figures are corrected in the plan; the top's bound of 15.5 mm2
+       follows from the lane's bound of 1.14 mm2 (a top near 15.41 mm2).
+     - die figures of the release 1.1 run at both levels. Not yet run
