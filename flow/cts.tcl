@@ -97,6 +97,10 @@ if {$clock_leaves eq "builder"} {
     dict set leaf_masters [$clock_net getName] \
       [expr {[$clock_net getName] in $port_root_nets ? $port_leaf_cell : $leaf_cell}]
   }
+  if {$gate_moves} {
+    puts "clock gates moved to their registers: [centre_clock_gates]"
+    detailed_placement
+  }
   set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8]
   puts "clock leaves: [llength $leaf_nets] leaves"
   detailed_placement

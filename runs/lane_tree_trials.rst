@@ -105,9 +105,19 @@ tree, as in release 1.0.
      - +0.05, +0.00 ns
      - 0.67%
 
-In tree_t3, tree_t4 and tree_t5 every clock net is within the fanout limit of 8
-(1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5, widest fanout
-8, from the area report). The mean clock_core
+   * - tree_t6
+     - as tree_t3, each clock gate first moved to the centre of its
+       registers (``FLOW_GATE_MOVES=1``)
+     - 691,774 um2
+     - 36,876 um2, 1,627 cells
+     - 0.441 ns (1.096 ns), 535 delay cells
+     - 0.140 ns
+     - +0.09, +0.05 ns
+     - 0.41%
+
+In tree_t3 to tree_t6 every clock net is within the fanout limit of 8
+(1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5 and 1,597 in
+tree_t6, widest fanout 8, from the area report). The mean clock_core
 arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
 same stage.
 
@@ -141,6 +151,14 @@ What each trial decided
   (the kit's only gate size) that placement puts by their enable logic and
   not by their registers.
 
+- tree_t6: with the 66 clock gates moved to the centre of their registers
+  before the leaves, the leaf drivers' arrivals before the balance spread
+  from 1.53 to 2.61 ns (tree_t3: 1.41 to 2.61 ns), the balance cells fell
+  to 2,558 um2 and the setup slack held
+  (+0.09 ns), but the builder's levels grew by 2,300 um2: 36,876 um2 in all,
+  still over the bound. The enable paths into the moved gates met timing at
+  this stage.
+
 Where the area is
 -----------------
 
@@ -160,5 +178,6 @@ State
 The flow keeps ``clock_leaves builder`` (release 1.0's tree) as the lane's
 setting, since no grouped tree has been routed. tree_t3 is the best trial so
 far that meets the clock limits at this stage; it misses the 30,000 um2
-bound by 7,335 um2. tree_t5 is smaller (34,722 um2) but misses the skew
-limit.
+bound by 7,335 um2. tree_t6 is a little smaller (36,876 um2)
+with the same clock figures; tree_t5 is smaller still (34,722 um2) but
+misses the skew limit.

@@ -94,7 +94,8 @@ set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
 set tree_root_cell sg13g2_buf_16
 set tree_sink_cell sg13g2_buf_16
 set gated_root_cell ""
-foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell} {
+set gate_moves 0
+foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell FLOW_GATE_MOVES gate_moves} {
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
   }

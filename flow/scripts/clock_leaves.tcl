@@ -101,3 +101,24 @@ proc buffer_gated_net {net cell limit} {
   }
   return $level
 }
+
+# Clock gates to the centre of their registers, before the leaves, so that a
+# gate's own branch starts where its registers are (gate_moves in the level's
+# configuration; run tree_t6). The enable input's wire grows instead.
+proc centre_clock_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set points [register_clock_points $net]
+    if {![llength $points]} continue
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    $inst setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+      [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    incr moved
+  }
+  return $moved
+}
