@@ -175,7 +175,7 @@ estimate_parasitics -placement
 puts [clock_report slow $port_registers]
 
 # Leaf balance, for the gated branches
-set balance_cells [balance_leaves 0.10 4]
+set balance_cells [balance_leaves 0.10 4 $balance_quantile]
 detailed_placement
 puts "leaf balance: $balance_cells delay cells"
 estimate_parasitics -placement

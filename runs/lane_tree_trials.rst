@@ -115,9 +115,31 @@ tree, as in release 1.0.
      - +0.09, +0.05 ns
      - 0.41%
 
-In tree_t3 to tree_t6 every clock net is within the fanout limit of 8
-(1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5 and 1,597 in
-tree_t6, widest fanout 8, from the area report). The mean clock_core
+   * - tree_t7
+     - tree_t5's gated roots with tree_t6's gate moves
+       (``FLOW_GATE_MOVES=1 FLOW_GATED_TREE_LOADS=1000
+       FLOW_GATED_ROOT_CELL=sg13g2_buf_8``)
+     - 684,112 um2
+     - 28,261 um2, 1,500 cells
+     - 0.779 ns (1.438 ns), 578 delay cells
+     - 0.144 ns
+     - +0.09, +0.05 ns
+     - 0.58%
+
+   * - tree_t8
+     - as tree_t7, the leaf balance aiming at the 95th percentile of the
+       leaves' arrivals (``FLOW_BALANCE_QUANTILE=0.95``)
+     - 696,020 um2
+     - 40,882 um2, 2,364 cells
+     - 0.456 ns (1.438 ns), 1,442 delay cells
+     - 0.138 ns
+     - +0.07, +0.05 ns
+     - 0.46%
+
+In tree_t3 to tree_t8 every clock net is within the fanout limit of 8
+(1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5, 1,597 in
+tree_t6, 1,479 in tree_t7 and 2,343 in tree_t8, widest fanout 8, from the
+area report). The mean clock_core
 arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
 same stage.
 
@@ -159,6 +181,20 @@ What each trial decided
   still over the bound. The enable paths into the moved gates met timing at
   this stage.
 
+- tree_t7: both changes together bring the clock tree under the bound,
+  28,261 um2, with slack and the port-register window met at this stage,
+  but the leaf drivers' arrivals spread from 1.53 to 2.95 ns before the
+  balance, and the balance, which delays only the leaves more than 0.10 ns
+  before the upper quartile, leaves 0.779 ns of skew, over the 0.6 ns
+  limit. Which leaves are late was not read out; the gated branches, which
+  gained a buffer level, are the likely cause. Failed on skew.
+
+- tree_t8: balancing up to the 95th percentile takes the skew to 0.456 ns
+  but adds 1,442 delay cells, and the tree grows to 40,882 um2. Failed on
+  area. Balancing the early leaves up to the late ones costs more than the
+  gated roots saved; the late branches have to come earlier at their
+  source.
+
 Where the area is
 -----------------
 
@@ -179,5 +215,6 @@ The flow keeps ``clock_leaves builder`` (release 1.0's tree) as the lane's
 setting, since no grouped tree has been routed. tree_t3 is the best trial so
 far that meets the clock limits at this stage; it misses the 30,000 um2
 bound by 7,335 um2. tree_t6 is a little smaller (36,876 um2)
-with the same clock figures; tree_t5 is smaller still (34,722 um2) but
-misses the skew limit.
+with the same clock figures. tree_t7 is the only trial under the bound
+(28,261 um2), and misses the skew limit by 0.179 ns; tree_t8 meets skew
+there at 40,882 um2.

@@ -95,7 +95,10 @@ set tree_root_cell sg13g2_buf_16
 set tree_sink_cell sg13g2_buf_16
 set gated_root_cell ""
 set gate_moves 0
-foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell FLOW_GATE_MOVES gate_moves} {
+# The leaf balance delays leaves more than 0.10 ns before this quantile of
+# the leaves' arrivals (flow/scripts/clock_balance.tcl)
+set balance_quantile 0.75
+foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell FLOW_GATE_MOVES gate_moves FLOW_BALANCE_QUANTILE balance_quantile} {
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
   }
