@@ -194,7 +194,7 @@ its own commit, 36aa8c0.
 |---|---|---|
 | Area by class at each stage | in `make backend`; release 1.0's excerpt in `runs/area_classes_release_1_0.txt` | release_1_0 databases |
 | Ties, up to 8 pins within 80 um on one tie | in placement at both levels; lane 742 ties (5,385 um2) in place of 4,907 (35,613 um2), top 750 in place of 3,981, at placement | `runs/tie_groups.rst` |
-| Lane tree by grouped leaves | on trial, not the lane's setting; best trial 37,335 um2 of clock-tree cells (release 1.0: 79,830) with skew 0.442 ns and slack met at the tree stage, over the 30,000 um2 bound | `runs/lane_tree_trials.rst` |
+| Lane tree by grouped leaves | on trial, not the lane's setting. Eight trials at the tree stage on release 1.0's placement (release 1.0: 79,830 um2 of clock-tree cells, skew 0.319 ns). Within the clock limits: 36,876 um2, skew 0.441 ns (tree_t6). Under the 30,000 um2 bound: 28,261 um2, skew 0.779 ns against the 0.6 ns limit (tree_t7). No trial meets both yet | `runs/lane_tree_trials.rst` |
 | Repair buffers by purpose | reported; 3,928 of the lane's 4,369 sg13g2_buf_1 at the tree stage are fanout repair, which the fanout limit of 8 asks for, 880 of them on the scan enable (5,037 loads) | `runs/area_classes_release_1_0.txt` |
 | Outlines, top tree and ties, power, records, release run | not started | |
 
