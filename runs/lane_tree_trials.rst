@@ -136,10 +136,21 @@ tree, as in release 1.0.
      - +0.07, +0.05 ns
      - 0.46%
 
-In tree_t3 to tree_t8 every clock net is within the fanout limit of 8
+   * - tree_t9
+     - as tree_t7, with the gated levels ending once the gate drives 8
+       buffers or fewer (a change to ``buffer_gated_net`` that was not
+       kept)
+     - 685,515 um2
+     - 27,225 um2, 1,436 cells
+     - 1.332 ns (1.997 ns), 526 delay cells
+     - 0.117 ns
+     - +0.04, +0.04 ns
+     - 0.91%
+
+In tree_t3 to tree_t9 every clock net is within the fanout limit of 8
 (1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5, 1,597 in
-tree_t6, 1,479 in tree_t7 and 2,343 in tree_t8, widest fanout 8, from the
-area report). The mean clock_core
+tree_t6, 1,479 in tree_t7, 2,343 in tree_t8 and 1,415 in tree_t9, widest
+fanout 8, from the area report). The mean clock_core
 arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
 same stage.
 
@@ -194,6 +205,13 @@ What each trial decided
   area. Balancing the early leaves up to the late ones costs more than the
   gated roots saved; the late branches have to come earlier at their
   source.
+
+- tree_t9: giving every gated branch one level between gate and leaves,
+  so that a larger gated net's gate drives up to 8 buffers itself, made the
+  late leaves later (3.51 ns before the balance against 2.95 in tree_t7)
+  and left 1.332 ns of skew. Failed. An ``sg13g2_lgcp_1`` must drive a
+  single buffer beside it; the change was taken back, and the code is
+  tree_t7's.
 
 Where the area is
 -----------------
