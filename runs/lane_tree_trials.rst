@@ -23,8 +23,13 @@ placement parasitics. None of the trials went on to routing. A trial is run as:
      FLOW_OUT=build/trials/NAME FLOW_DESIGN=designs/hcu_lane.json \
      openroad -no_init -no_splash -exit flow/cts.tcl
 
-``FLOW_GATED_TREE_LOADS`` (8 in tree_t2, 0 after), ``FLOW_TREE_CELLS`` and
-``FLOW_TREE_SINK_CELL`` override the lane's configuration for a trial.
+``FLOW_GATED_TREE_LOADS`` (8 in tree_t2, 0 after), ``FLOW_TREE_CELLS``,
+``FLOW_TREE_SINK_CELL``, ``FLOW_GATED_ROOT_CELL``, ``FLOW_GATE_MOVES`` and
+``FLOW_BALANCE_QUANTILE`` override the lane's configuration for a trial. The
+settings named for each trial are against the configuration as it stood
+then: ``clock_leaves builder``, no gate moves, no gated roots and a balance
+quantile of 0.75. Since tree_t10 the configuration holds tree_t10's
+settings.
 
 The grouped tree
 ----------------
@@ -147,10 +152,22 @@ tree, as in release 1.0.
      - +0.04, +0.04 ns
      - 0.91%
 
-In tree_t3 to tree_t9 every clock net is within the fanout limit of 8
+   * - tree_t10
+     - gates moved, builder trees on gated nets of more than 8 leaves, a
+       single ``sg13g2_buf_8`` root after each other gate
+       (``FLOW_GATE_MOVES=1 FLOW_GATED_TREE_LOADS=8
+       FLOW_GATED_ROOT_CELL=sg13g2_buf_8``)
+     - 684,718 um2
+     - 29,836 um2, 1,529 cells
+     - 0.454 ns (1.094 ns), 589 delay cells
+     - 0.148 ns
+     - +0.09, +0.04 ns
+     - 0.42%
+
+In tree_t3 to tree_t10 every clock net is within the fanout limit of 8
 (1,659 clock nets in tree_t3 and tree_t4, 1,950 in tree_t5, 1,597 in
-tree_t6, 1,479 in tree_t7, 2,343 in tree_t8 and 1,415 in tree_t9, widest
-fanout 8, from the area report). The mean clock_core
+tree_t6, 1,479 in tree_t7, 2,343 in tree_t8, 1,415 in tree_t9 and 1,503 in
+tree_t10, widest fanout 8, from the area report). The mean clock_core
 arrival at the slow corner is 2.259 ns against release 1.0's 2.263 ns at the
 same stage.
 
@@ -213,6 +230,42 @@ What each trial decided
   single buffer beside it; the change was taken back, and the code is
   tree_t7's.
 
+- tree_t10: the larger gated nets (more than 8 leaves) keep builder trees,
+  as in tree_t6, and each smaller one gets a single ``sg13g2_buf_8`` root
+  beside its moved gate, as in tree_t7. The leaf drivers' arrivals spread
+  from 1.53 to 2.61 ns before the balance, as in tree_t6, and the tree comes
+  to 29,836 um2 with 0.454 ns of skew, 0.148 ns of port-register window,
+  setup +0.09 ns and hold +0.04 ns at this stage: the first trial that meets
+  the bound and the clock limits together, by 164 um2 on the bound.
+
+Global route of tree_t10
+------------------------
+
+``flow/scripts/trial_global_route.tcl`` routed tree_t10's database and
+release 1.0's clock-tree database globally with the lane's adjustments, four
+threads each, and timed them on the global-route parasitics before any
+repair. Neither overflowed (no overflow warning in either log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, before repair
+     - Release 1.0
+     - tree_t10
+   * - Setup, slow corner
+     - -1.516 ns
+     - -1.208 ns
+   * - Hold, fast corner
+     - +0.001 ns
+     - +0.019 ns
+   * - clk_core insertion, skew, port window (slow)
+     - 2.552, 0.283, 0.220 ns
+     - 2.685, 0.393, 0.172 ns
+
+Release 1.0's route stage repaired its -1.516 ns to a routed lane that
+passed sign-off with +0.094 ns (run release_1_0), so tree_t10 goes into the
+next full build with 0.31 ns more setup slack at the same point.
+
 Where the area is
 -----------------
 
@@ -229,10 +282,9 @@ levels above the leaves with smaller cells.
 State
 -----
 
-The flow keeps ``clock_leaves builder`` (release 1.0's tree) as the lane's
-setting, since no grouped tree has been routed. tree_t3 is the best trial so
-far that meets the clock limits at this stage; it misses the 30,000 um2
-bound by 7,335 um2. tree_t6 is a little smaller (36,876 um2)
-with the same clock figures. tree_t7 is the only trial under the bound
-(28,261 um2), and misses the skew limit by 0.179 ns; tree_t8 meets skew
-there at 40,882 um2.
+The lane's setting is now tree_t10's: ``clock_leaves grouped``, gates moved
+to their registers, builder trees on gated nets of more than 8 leaves and a
+single ``sg13g2_buf_8`` root after each other gate. No full build with it
+has been routed: the routed clock figures, hold after routing, LVS and the
+tree's area after the ECO are still to be shown, and its 164 um2 margin on
+the bound is thin.

@@ -86,15 +86,16 @@ set scan_chains {
 # Clock tree
 # clock_leaves: "builder" for release 1.0's tree, "grouped" for leaves by
 # grouping under a tree that the builder builds above them, with the cells
-# below (flow/cts.tcl). The grouped tree is on trial (runs/lane_tree_trials.rst).
-set clock_leaves builder
+# below (flow/cts.tcl). The settings are those of trial tree_t10
+# (runs/lane_tree_trials.rst).
+set clock_leaves grouped
 set leaf_cell sg13g2_buf_4
 set port_leaf_cell sg13g2_buf_16
 set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
 set tree_root_cell sg13g2_buf_16
 set tree_sink_cell sg13g2_buf_16
-set gated_root_cell ""
-set gate_moves 0
+set gated_root_cell sg13g2_buf_8
+set gate_moves 1
 # The leaf balance delays leaves more than 0.10 ns before this quantile of
 # the leaves' arrivals (flow/scripts/clock_balance.tcl)
 set balance_quantile 0.75
@@ -103,8 +104,9 @@ foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sin
     set $name $::env($variable)
   }
 }
-# Gated nets of more leaves than this get a builder tree (0: all, run tree_t3)
-set gated_tree_loads 0
+# Gated nets of more leaves than this get a builder tree, and the others a
+# single gated_root_cell beside their gate (tree_t10)
+set gated_tree_loads 8
 if {[info exists ::env(FLOW_GATED_TREE_LOADS)]} {
   set gated_tree_loads $::env(FLOW_GATED_TREE_LOADS)
 }

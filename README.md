@@ -194,7 +194,7 @@ its own commit, 36aa8c0.
 |---|---|---|
 | Area by class at each stage | in `make backend`; release 1.0's excerpt in `runs/area_classes_release_1_0.txt` | release_1_0 databases |
 | Ties, up to 8 pins within 80 um on one tie | in placement at both levels; lane 742 ties (5,385 um2) in place of 4,907 (35,613 um2), top 750 in place of 3,981, at placement | `runs/tie_groups.rst` |
-| Lane tree by grouped leaves | on trial, not the lane's setting. Eight trials at the tree stage on release 1.0's placement (release 1.0: 79,830 um2 of clock-tree cells, skew 0.319 ns). Within the clock limits: 36,876 um2, skew 0.441 ns (tree_t6). Under the 30,000 um2 bound: 28,261 um2, skew 0.779 ns against the 0.6 ns limit (tree_t7). No trial meets both yet | `runs/lane_tree_trials.rst` |
+| Lane tree by grouped leaves | the lane's setting since trial tree_t10, not yet routed in a full build. Ten trials at the tree stage on release 1.0's placement (release 1.0: 79,830 um2 of clock-tree cells, skew 0.319 ns). tree_t10: 29,836 um2, skew 0.454 ns, port window 0.148 ns, setup +0.09 and hold +0.04 ns; at global route no overflow and setup -1.208 ns before repair, against release 1.0's -1.516 ns | `runs/lane_tree_trials.rst` |
 | Repair buffers by purpose | reported; 3,928 of the lane's 4,369 sg13g2_buf_1 at the tree stage are fanout repair, which the fanout limit of 8 asks for, 880 of them on the scan enable (5,037 loads) | `runs/area_classes_release_1_0.txt` |
 | Outlines, top tree and ties, power, records, release run | not started | |
 
