@@ -1799,3 +1799,51 @@ Known weaknesses
   their bars with seven survivors, which Verification shows no test within
   the interface can reach. Two of them rest on the fixed clocks or on
   outputs that the interface leaves open for an overflowing record.
+
+Release 1.1
+-----------
+
+Release 1.1 takes back standard-cell area and clock power by flow work
+alone: the RTL stays frozen at commit c29eda7 and the benches are locked.
+Every target of release 1.0 stays. The new goals are the project's own,
+written as ``[[goal]]`` entries in ``signoff/hcu_lane.toml`` and
+``signoff/dinant_hcu.toml``, except the clock-tree bound, which the area
+report measures (``flow/scripts/area_classes.py``). Release 1.0's figures are
+those of run release_1_0, the clock-tree cells from the area report on its
+clock-tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Release 1.0
+   * - lane standard cells after routing (cell_area_um2)
+     - 670,000 um2 at most
+     - 739,940 um2
+   * - lane clock-tree cells, gates included
+     - 30,000 um2 at most
+     - 79,830 um2 (clock-tree stage)
+   * - lane power at the sign-off workload (power_mw)
+     - 28.0 mW at most
+     - 31.56 mW
+   * - lane die, 3:2 at 62% utilization
+     - 1,140,000 um2 at most
+     - 1,234,518 um2
+   * - top die, 2:1
+     - 15,500,000 um2 at most
+     - 16,608,159 um2
+
+The means, each with its record:
+
+* Ties. Placement puts up to 8 pins within 80 um on one tie
+  (``flow/scripts/ties.tcl``, ``runs/tie_groups.rst``).
+* Lane tree. Leaves of 7 or 8 registers by grouping, the clock gates moved
+  to their registers, a single root buffer after the gates of up to 8
+  leaves, and the builder's levels above (Lane tree, above, still describes
+  release 1.0's tree; ``runs/lane_tree_trials.rst``).
+* Repair buffers. The area report breaks them down by the repair that added
+  them. At the lane's tree stage 3,928 of its 4,369 ``sg13g2_buf_1`` are
+  fanout repair, which the fanout limit of 8 asks for; 880 of them are on
+  the scan enable.
+* Outlines, the top's tree and ties, and power: not yet done.
