@@ -66,3 +66,27 @@ Open
   full build's sign-off.
 - The about 650 ties that the plan estimated came out at 742, since groups
   are also cut at 80 um and the ties on ports stay single.
+
+First full lane build
+---------------------
+
+One ``make lane-gds BUILD=... THREADS=8`` from an empty build folder at
+commit 1412729, with ``FLOW_CLOCK_LEAVES=grouped`` in the environment and
+the lane's configuration then giving tree_t3's tree settings
+(``runs/lane_tree_trials.rst``), built the lane with grouped ties through
+routing: synthesis to the clock tree in 3 minutes (15:25 to 15:28), the route
+stage in 31 minutes. Global routing had no overflow (setup -0.92 ns on its
+parasitics before repair, against -1.52 ns in run release_1_0), detailed
+routing ended with 0 violations and the antenna check with 0. The routed
+database holds 665,845 um2 of standard cells, 742 ties and 37,335 um2 of
+clock-tree cells (area report on ``5_route.odb``), against 739,087 um2 for
+release 1.0 at the same stage.
+
+The ECO's extraction then stopped: the slow corner's SPEF did not read
+(STA-1670, syntax error) at a leaf net named
+``u_corrector_g_adder_operands\_0\__operand_clock_leaf09641``. The leaves'
+names were made from their clock net's name with brackets mapped to ``_``
+but the escapes kept, and an escape before ``_`` is not valid SPEF. The
+names now drop escapes too (``plain_name`` in
+``flow/scripts/clock_leaves.tcl``). LVS, the antenna check of sign-off and
+every figure after routing wait for the next full build.

@@ -11,6 +11,13 @@
 
 source flow/scripts/groups.tcl
 
+# A net's name as a plain stem for the cells and nets made from it: no
+# hierarchy, brackets, dots or escapes. An escape left before another
+# character (operands\_0\_) is a syntax error in the extracted SPEF.
+proc plain_name {name} {
+  return [string map [list \\ "" / _ \[ _ \] _ . _] $name]
+}
+
 # Registers' clock pins on a net, as points (clock gates are left out)
 proc register_clock_points {net} {
   set points {}
@@ -46,7 +53,7 @@ proc group_clock_leaves {nets masters limit} {
         set x [expr {$x + double([lindex $point 1]) / $dbu / [llength $group]}]
         set y [expr {$y + double([lindex $point 2]) / $dbu / [llength $group]}]
       }
-      set name "[string map {/ _ \[ _ \] _ . _} [$net getName]]_leaf$index"
+      set name "[plain_name [$net getName]]_leaf$index"
       set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] \
         -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]]
       $inst setSourceType NETLIST
@@ -89,7 +96,7 @@ proc buffer_gated_net {net cell limit} {
         set x [expr {$x + double([lindex $point 1]) / $dbu / [llength $group]}]
         set y [expr {$y + double([lindex $point 2]) / $dbu / [llength $group]}]
       }
-      set name "[string map {/ _ \[ _ \] _ . _} [$net getName]]_gated${level}_$index"
+      set name "[plain_name [$net getName]]_gated${level}_$index"
       set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
         -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]]
       $inst setSourceType NETLIST
