@@ -198,7 +198,10 @@ its own commit, 36aa8c0.
 | Repair buffers by purpose | reported; 3,928 of the lane's 4,369 sg13g2_buf_1 at the tree stage are fanout repair, which the fanout limit of 8 asks for, 880 of them on the scan enable (5,037 loads) | `runs/area_classes_release_1_0.txt` |
 | Outlines, top tree and ties, power, records, release run | not started | |
 
-Open: no build with grouped ties has been routed, so LVS and the antenna
-check on them, the goals and every release 1.0 target are still to be shown
-on a full build. None of the release 1.1 goals is met by a routed database
-yet.
+Open: the first full lane build with grouped ties and a grouped tree
+(tree_t3's settings) routed with 0 DRC and 0 antenna violations at 665,845
+um2 of cells, then stopped at the ECO's extraction on leaf net names that
+SPEF cannot read; the names are fixed (`runs/tie_groups.rst`). LVS, the
+goals and every release 1.0 target are still to be shown on a full build
+of both levels, and none of the release 1.1 goals is met by a signed-off
+database yet.
