@@ -10,11 +10,15 @@ set synth_period_ns 10.0
 # rows of 3.78 um), sized from the synthesized area for 62% utilization on
 # the routed lane. Scan replacement adds 14.5 um2 a flop. Tie cells, port
 # buffers, the clock tree, hold buffers and repair then add the growth
-# factor: 1.12 gave 69.6% on the routed lane of run lane_backend, so the
-# factor is 1.12 times 69.6 / 62.
+# factor. Release 1.0's factor, 1.26, was 1.12 times 69.6 / 62 from run
+# lane_backend. Release 1.1 groups the ties and the clock leaves: its first
+# full lane build (build b11, runs/tie_groups.rst) had 665,845 um2 of cells
+# after routing with tree_t3, and tree_t10 is 7,597 um2 smaller than
+# tree_t3 at the tree stage (runs/lane_tree_trials.rst), so about 658,250
+# um2 over the 583,137 um2 of synthesized area and scan gives 1.13.
 set target_utilization 62.0
 set scan_growth_per_flop 14.5
-set placement_growth 1.26
+set placement_growth 1.13
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_width 0.48
