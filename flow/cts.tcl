@@ -174,8 +174,12 @@ read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 puts [clock_report slow $port_registers]
 
-# Leaf balance, for the gated branches
-set balance_cells [balance_leaves 0.10 4 $balance_quantile]
+# Balance, for the gated branches: by subtrees or leaf by leaf
+# (balance_mode in the configuration, FLOW_BALANCE_MODE for trials)
+if {[info exists ::env(FLOW_BALANCE_MODE)]} {
+  set balance_mode $::env(FLOW_BALANCE_MODE)
+}
+set balance_cells [balance_$balance_mode 0.10 4 $balance_quantile]
 detailed_placement
 puts "leaf balance: $balance_cells delay cells"
 estimate_parasitics -placement

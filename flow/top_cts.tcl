@@ -16,6 +16,7 @@ source flow/scripts/clock_trunk.tcl
 source flow/scripts/clock_sinks.tcl
 source flow/scripts/clock_fanout.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/clock_leaves.tcl
 
 # Published lane latency, written with the lane's timing views
 set figures_file $::env(FLOW_LANE)/views/hcu_lane_latency.txt
@@ -276,14 +277,11 @@ puts "clk_core and clk_ring trunks and branches: [llength $::trunk_buffers] buff
 
 # Tree
 # Built below the top branches of both clocks and below every clock gate.
-# The trunk nets are not listed, so they keep the buffers placed above. The builder splits the
-# list at spaces, so the names go as one string, not as a Tcl list, which
-# would escape their brackets again.
-set tree_nets [list [$register_net getName] [$channel_net getName] [$bank_net getName] [$port_net getName] \
-  [$ring_register_net getName]]
+set branch_nets [list $register_net $channel_net $bank_net $port_net $ring_register_net]
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  lappend gated_nets [[$inst findITerm GCLK] getNet]
 }
 # The tree builder balances its macro and register trees, and the branches
 # behind the clock gates, only for a clock that is defined at the root it
@@ -292,11 +290,70 @@ foreach inst [$block getInsts] {
 # read after the tree defines both at their ports again.
 create_clock -name clk_core -period 10.0 [get_pins clk_core_top/X]
 create_clock -name clk_ring -period 40.0 [get_pins clk_ring_top/X]
+
+# Two ways to the tree below the branches, as in the lane (flow/cts.tcl),
+# chosen by clock_leaves in the configuration (FLOW_CLOCK_LEAVES overrides
+# it, for trial trees): "builder", release 1.0's tree, whose builder
+# clusters the sinks itself, and "grouped", full leaves by grouping
+# (flow/scripts/clock_leaves.tcl) under levels that the builder builds.
+if {[info exists ::env(FLOW_CLOCK_LEAVES)]} {
+  set clock_leaves $::env(FLOW_CLOCK_LEAVES)
+}
+puts "clock leaves: $clock_leaves"
+if {$clock_leaves eq "builder"} {
+  set tree_nets [lmap net [concat $branch_nets $gated_nets] {$net getName}]
+  set buffer_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16}
+  set sink_buffer {}
+} elseif {$clock_leaves eq "grouped"} {
+  # Leaves: sg13g2_buf_4 on the register branches and gated nets, and
+  # sg13g2_buf_16 of equal size on the port-register branch, whose window
+  # is the narrow one.
+  if {$gate_moves} {
+    puts "clock gates moved to their registers: [centre_clock_gates]"
+    detailed_placement
+  }
+  set leaf_masters [dict create]
+  set register_nets {}
+  foreach net [concat $branch_nets $gated_nets] {
+    if {[llength [register_clock_points $net]] < 2} continue
+    lappend register_nets $net
+    dict set leaf_masters [$net getName] [expr {$net eq $port_net ? $port_leaf_cell : $leaf_cell}]
+  }
+  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8]
+  puts "clock leaves: [llength $leaf_nets] leaves"
+  detailed_placement
+
+  # The builder builds the branch nets and the gated nets of more than
+  # gated_tree_loads loads; each smaller gated net gets a single
+  # gated_root_cell beside its gate, so that the gate drives one buffer.
+  set tree_nets [lmap net $branch_nets {$net getName}]
+  foreach net $gated_nets {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > $gated_tree_loads} {
+      lappend tree_nets [$net getName]
+    } elseif {$loads > 1 && $gated_root_cell ne ""} {
+      buffer_gated_net $net $gated_root_cell 8
+    }
+  }
+  detailed_placement
+  set buffer_list $tree_cells
+  set sink_buffer [list -sink_clustering_buffer $tree_sink_cell]
+} else {
+  error "clock_leaves is $clock_leaves, not builder or grouped"
+}
+puts "clock tree nets: [llength $tree_nets]"
+
+# The trunk nets are not listed, so they keep the buffers placed above. The
+# builder splits the list at spaces, so the names go as one string, not as a
+# Tcl list, which would escape their brackets again. A net that already
+# holds a cell of the builder's list is skipped (CTS-0105), so the grouped
+# leaves are netlist cells, which the builder takes as sinks.
 set_dont_use $dont_use_cells
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} \
+  -buf_list $buffer_list \
   -root_buf sg13g2_buf_16 \
+  {*}$sink_buffer \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
@@ -360,7 +417,10 @@ proc bank_arrival {} {
 # the lane: the register tree spans the band and the bank channel, and its
 # leaves at the band's west end came 0.25 ns after the rest, which left a
 # top skew of 0.56 ns against the 0.6 ns across both levels.
-set balance_cells [balance_leaves 0.10 4 1.0]
+if {[info exists ::env(FLOW_BALANCE_MODE)]} {
+  set balance_mode $::env(FLOW_BALANCE_MODE)
+}
+set balance_cells [balance_$balance_mode 0.10 4 1.0]
 # The delay cells take their names from the leaves, and some leaves of the
 # top carry an escaped hierarchy divider and brackets, which the SPEF reader
 # refused once written back (STA-1670 on a name with an escaped underscore).

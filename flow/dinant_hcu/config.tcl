@@ -88,6 +88,30 @@ set place_density 0.6
 # above zero.
 set eco_setup_margin 0.45
 
+# Clock tree below the trunk and branches (flow/top_cts.tcl): "builder" for
+# release 1.0's tree, "grouped" for the lane's rules, leaves by grouping of
+# at most 8 registers on sg13g2_buf_4 (sg13g2_buf_16 on the port-register
+# branch), the builder's levels on sg13g2_buf_2 and sg13g2_buf_16 above
+# them, clock gates moved to their registers, and a single sg13g2_buf_8
+# after each gate of up to gated_tree_loads leaves.
+set clock_leaves grouped
+set leaf_cell sg13g2_buf_4
+set port_leaf_cell sg13g2_buf_16
+set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
+set tree_sink_cell sg13g2_buf_16
+set gated_root_cell sg13g2_buf_8
+set gated_tree_loads 8
+set gate_moves 1
+# Delay cells for the balance go in front of whole early subtrees
+# ("subtrees") or of each early leaf ("leaves", release 1.0)
+# (flow/scripts/clock_balance.tcl)
+set balance_mode subtrees
+foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_GATED_ROOT_CELL gated_root_cell FLOW_GATE_MOVES gate_moves FLOW_GATED_TREE_LOADS gated_tree_loads} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+
 # Scan chains
 set scan_chains {
   0 clk_core

@@ -103,6 +103,10 @@ set gate_moves 1
 # The leaf balance delays leaves more than 0.10 ns before this quantile of
 # the leaves' arrivals (flow/scripts/clock_balance.tcl)
 set balance_quantile 0.75
+# Delay cells for the balance go in front of whole early subtrees
+# ("subtrees") or of each early leaf ("leaves", release 1.0)
+# (flow/scripts/clock_balance.tcl)
+set balance_mode subtrees
 foreach {variable name} {FLOW_TREE_CELLS tree_cells FLOW_TREE_SINK_CELL tree_sink_cell FLOW_GATED_ROOT_CELL gated_root_cell FLOW_GATE_MOVES gate_moves FLOW_BALANCE_QUANTILE balance_quantile} {
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
