@@ -101,7 +101,7 @@ if {$clock_leaves eq "builder"} {
     puts "clock gates moved to their registers: [centre_clock_gates]"
     detailed_placement
   }
-  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8]
+  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8 $leaf_wide_span $leaf_wide_cell]
   puts "clock leaves: [llength $leaf_nets] leaves"
   detailed_placement
 

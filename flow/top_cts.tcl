@@ -319,7 +319,7 @@ if {$clock_leaves eq "builder"} {
     lappend register_nets $net
     dict set leaf_masters [$net getName] [expr {$net eq $port_net ? $port_leaf_cell : $leaf_cell}]
   }
-  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8]
+  set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8 $leaf_wide_span $leaf_wide_cell]
   puts "clock leaves: [llength $leaf_nets] leaves"
   detailed_placement
 

@@ -279,12 +279,60 @@ attempt is to place each clock gate at the centre of its registers before
 the tree, so that its own buffers stay short, and to drive the builder's
 levels above the leaves with smaller cells.
 
+Balance by subtrees (trial lane_s1)
+-----------------------------------
+
+Build b12 (commit ea14557) took tree_t10 into a full lane build
+on the new outline (growth factor 1.13: a die of 1,292.64 x 861.84 um). At
+its tree stage the leaf balance put 645 delay cells in front of early leaves
+(277 delay cells and 368 ``sg13g2_buf_4``), and the clock tree came to
+29,905 um2, 95 um2 under the bound. Most early leaves sit in subtrees that
+are early as a whole, so ``balance_subtrees`` (``flow/scripts/clock_balance.tcl``)
+carries each leaf's gap up the tree, and puts one delay cell in front of the
+highest tree cell whose whole subtree needs it, less what its ancestors
+already got. Trial lane_s1 ran the tree stage on b12's own placement with
+three threads (``FLOW_THREADS=3``, lane settings of commit 51594b7); b12's
+figures are from its tree stage at eight threads. Both from
+``flow/scripts/area_classes.py`` and the stage's clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 4_cts, new lane outline
+     - b12, balance by leaves
+     - lane_s1, balance by subtrees
+   * - Standard cells
+     - 654,432 um2
+     - 649,056 um2
+   * - Clock tree, all
+     - 29,905 um2, 1,574 cells
+     - 24,529 um2, 1,217 cells
+   * - Balance cells (delay cells, sg13g2_buf_4)
+     - 645 (delay cells 4,215 um2)
+     - 288 (delay cells 1,481 um2)
+   * - clk_core insertion, skew (slow)
+     - 2.554, 0.354 ns
+     - 2.525, 0.316 ns
+   * - clk_core port window (slow)
+     - 0.111 ns
+     - 0.083 ns
+   * - Setup, hold
+     - +0.04, +0.02 ns
+     - +0.06, +0.03 ns
+   * - Hold buffers
+     - 0.45%
+     - 0.45%
+
+The leaves still span 2.111 to 2.394 ns after the last round of lane_s1
+(1.387 to 2.424 ns before the first), against a target of 2.231 ns. The
+subtree balance became the setting of both levels (``balance_mode subtrees``),
+and b12 was stopped during its route to rebuild the lane with it.
+
 State
 -----
 
-The lane's setting is now tree_t10's: ``clock_leaves grouped``, gates moved
-to their registers, builder trees on gated nets of more than 8 leaves and a
-single ``sg13g2_buf_8`` root after each other gate. No full build with it
-has been routed: the routed clock figures, hold after routing, LVS and the
-tree's area after the ECO are still to be shown, and its 164 um2 margin on
-the bound is thin.
+The lane's setting is tree_t10's with the balance by subtrees:
+``clock_leaves grouped``, gates moved to their registers, builder trees on
+gated nets of more than 8 leaves, a single ``sg13g2_buf_8`` root after each
+other gate, and ``balance_mode subtrees``. The full build with it is recorded
+in runs/release_1_1_builds.rst.

@@ -68,7 +68,14 @@ set west_pin_step 4.2
 set min_route_layer Metal2
 set max_route_layer Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set global_route_adjustments {}
+# The router keeps 0.30 of Metal3 back instead of the placer's 0.50. With
+# 0.50 the global routes of the release 1.1 candidate detoured below the
+# lower bank row to cross the bank channel: a channel clock net between two
+# buffers 264 um apart took about 900 um, the channel's registers were
+# clocked 0.6 ns after the band's at the fast corner, and hold missed by
+# 0.263 ns at 563 endpoints (setup -2.59 ns). With 0.30 on the same database:
+# hold -0.057 ns at 78 endpoints, setup -0.92 ns (runs/top_tree_trials.rst).
+set global_route_adjustments {Metal3 0.30}
 
 # Power grid
 set rail_width 0.44
@@ -97,6 +104,10 @@ set eco_setup_margin 0.45
 set clock_leaves grouped
 set leaf_cell sg13g2_buf_4
 set port_leaf_cell sg13g2_buf_16
+# A leaf whose registers spread over more than leaf_wide_span um (half
+# perimeter) is an sg13g2_buf_8, for the clock slew
+set leaf_wide_span 250.0
+set leaf_wide_cell sg13g2_buf_8
 set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
 set tree_sink_cell sg13g2_buf_16
 set gated_root_cell sg13g2_buf_8

@@ -95,6 +95,10 @@ set scan_chains {
 set clock_leaves grouped
 set leaf_cell sg13g2_buf_4
 set port_leaf_cell sg13g2_buf_16
+# A leaf whose registers spread over more than leaf_wide_span um (half
+# perimeter) is an sg13g2_buf_8, for the clock slew
+set leaf_wide_span 250.0
+set leaf_wide_cell sg13g2_buf_8
 set tree_cells {sg13g2_buf_2 sg13g2_buf_16}
 set tree_root_cell sg13g2_buf_16
 set tree_sink_cell sg13g2_buf_16

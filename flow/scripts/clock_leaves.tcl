@@ -32,8 +32,15 @@ proc register_clock_points {net} {
 
 # Leaf buffers on each net of nets, the master given for each net in masters
 # (a dict from net name to cell). Each group of a net's registers gets a
-# buffer of that cell at its centre. Returns the leaf nets.
-proc group_clock_leaves {nets masters limit} {
+# buffer of that cell at its centre. A group whose registers spread over more
+# than wide_span um (half perimeter) gets wide_cell instead: groups cut by
+# count spread over up to 350 x 500 um where a gated net's registers lie far
+# apart, and their sg13g2_buf_4 leaves gave clock slews of up to 229 ps at
+# the typical corner against sign-off's 150 ps (build b13). Cutting such
+# groups smaller instead (at 100 um) more than doubled the tree's area, since
+# the builder's levels grew with the leaves (build b14). Returns the leaf
+# nets.
+proc group_clock_leaves {nets masters limit {wide_span Inf} {wide_cell ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaf_nets {}
@@ -43,6 +50,7 @@ proc group_clock_leaves {nets masters limit} {
     set master [dict get $masters [$net getName]]
     set index 0
     set sizes {}
+    set wide 0
     foreach group [split_points $points $limit] {
       set pins {}
       set x 0.0
@@ -54,7 +62,16 @@ proc group_clock_leaves {nets masters limit} {
         set y [expr {$y + double([lindex $point 2]) / $dbu / [llength $group]}]
       }
       set name "[plain_name [$net getName]]_leaf$index"
-      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] \
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      set cell $master
+      if {$wide_cell ne "" && $master ne "sg13g2_buf_16" && $span > $wide_span} {
+        set cell $wide_cell
+        incr wide
+      }
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
         -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]]
       $inst setSourceType NETLIST
       set leaf_net [[$inst getFirstOutput] getNet]
@@ -63,8 +80,8 @@ proc group_clock_leaves {nets masters limit} {
       lappend sizes [llength $group]
       incr index
     }
-    puts [format "clock leaves: %s, %d registers in %d leaves of %s (%s)" [$net getName] \
-      [llength $points] $index $master [join [lsort -unique -integer $sizes] ,]]
+    puts [format "clock leaves: %s, %d registers in %d leaves of %s (%s), %d wide" [$net getName] \
+      [llength $points] $index $master [join [lsort -unique -integer $sizes] ,] $wide]
   }
   return $leaf_nets
 }
