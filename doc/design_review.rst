@@ -227,7 +227,10 @@ that rebuild replaces them.
        raises the skip only for its own cells of source type timing.
      - lane tree trials tree_t2 to tree_t5: both root nets built, every
        clock net within the fanout limit of 8 in tree_t3 to tree_t5
-       (``runs/lane_tree_trials.rst``). Not yet on a routed lane
+       (``runs/lane_tree_trials.rst``). On the routed lane of build b15
+       (``runs/release_1_1_builds.rst``) sign-off's electrical check passes
+       (fanout 8, antenna diodes aside) and its clocks check passes. The
+       release 1.1 run is still to be made
    * - R13
      - Release 1.0 already clustered at 8 sinks within 100 um and still
        built 1,020 leaves of 5.0 sinks, so smaller cells alone would leave
@@ -237,8 +240,11 @@ that rebuild replaces them.
        with a bound of 30,000 um2 on the lane's clock-tree cells, judged on
        trial trees at placement before a full build.
      - area report on each trial (``flow/scripts/area_classes.py``): 646
-       leaves of 7 or 8 registers; best tree that meets the clock limits
-       37,335 um2 (tree_t3), over the bound. Open
+       leaves of 7 or 8 registers; 37,335 um2 in tree_t3, 29,836 um2 in
+       tree_t10, 24,529 um2 with the balance by subtrees (trial lane_s1).
+       On the routed lane of build b15, with the wide leaves on
+       ``sg13g2_buf_8``: 25,238 um2 at 6_final, under the bound
+       (``runs/release_1_1_builds.rst``)
    * - R14
      - The lane's port-register window is 0.208 ns against its 0.22 ns
        share. A leaf of 4 registers beside leaves of 8 moves its registers
@@ -248,8 +254,9 @@ that rebuild replaces them.
      - The port-register nets keep ``sg13g2_buf_16`` leaves, and grouping
        gives them equal sizes (7 or 8 registers).
      - window at the tree stage 0.144 ns (tree_t3) and 0.095 ns (tree_t5)
-       against 0.242 ns for release 1.0 at the same stage. The routed
-       window and the flat port-register spread are still to be measured
+       against 0.242 ns for release 1.0 at the same stage. Routed window
+       0.154 ns on the lane of build b15 (flow's final report); the flat
+       port-register spread is in runs/release_1_1_builds.rst
    * - R15
      - The plan's outline figures for 655,000 um2 of lane cells were wrong:
        the outline rule gives 221 rows and a die of 1,286.88 x 858.06 um,
@@ -257,4 +264,7 @@ that rebuild replaces them.
      - low
      - The figures are corrected in the plan; the top's bound of 15.5 mm2
        follows from the lane's bound of 1.14 mm2 (a top near 15.41 mm2).
-     - die figures of the release 1.1 run at both levels. Not yet run
+     - lane die 1,292.64 x 861.84 um (222 rows, growth factor 1.13) and top
+       die 5,491.20 x 2,745.60 um in builds b15 and t15
+       (``runs/release_1_1_builds.rst``). The release 1.1 run is still to
+       be made

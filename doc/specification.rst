@@ -762,49 +762,54 @@ floorplan is built (``flow/hcu_lane/config.tcl``), not typed in. We start
 from the cell area without ABC's buffers, which the floorplan stage removes,
 and add 14.5 um2 for the scan replacement of each flop. Tie cells, port
 buffers, the clock tree, hold buffers and repair then add a growth factor.
-Run lane_backend placed with a factor of 1.12 and routed at 69.6%, so the
-factor is now 1.12 x 69.6 / 62 = 1.26. The core must hold that area at the
-specification's 62% utilization.
+The core must hold that area at the specification's 62% utilization.
 
-For the netlist of run first_synthesis (508,514.7 um2 without ABC's buffers
-and 4,973 flops), the expected routed area is (508,514.7 + 14.5 x 4,973) x
-1.26 = 731,586 um2, which asks for a core of 1,179,977 um2. With core margins
-of 10.08 um at the sides and 11.34 um at the top and bottom, a 3:2 die of
-height h has a core of (1.5 h - 20.16) by (h - 22.68) um, which gives
-h = 905.0 um. The core height is rounded up to 234 rows of 3.78 um and the
-width taken from the ratio on the 0.48 um site grid. The netlist of the
-signed-off lane (510,100.2 um2 and 5,037 flops, run lane_columns) asks for
-734,752 um2 and a core of 1,185,084 um2, which rounds to the same 234 rows
-and the same die.
+Release 1.0 used a factor of 1.26: run lane_backend placed with 1.12 and
+routed at 69.6%, and 1.12 x 69.6 / 62 = 1.26. Release 1.1 groups the ties
+and the clock leaves, which takes about 80,000 um2 out of the routed lane,
+so the factor was fitted again to 1.13: the first full lane build with
+grouped ties (build b11) had 665,845 um2 of cells after routing, and the
+tree of trial tree_t10 was 7,597 um2 smaller than that build's at the tree
+stage, so about 658,250 um2 over the 583,137 um2 of synthesized area and
+scan (runs/release_1_1_builds.rst).
+
+For the lane's netlist (510,100.2 um2 without ABC's buffers and 5,037
+flops), the expected routed area is (510,100.2 + 14.5 x 5,037) x 1.13 =
+658,944 um2, which asks for a core of 1,062,814 um2. With core margins of
+10.08 um at the sides and 11.34 um at the top and bottom, a 3:2 die of height
+h has a core of (1.5 h - 20.16) by (h - 22.68) um, which gives h = 859.8 um.
+The core height is rounded up to 222 rows of 3.78 um and the width taken
+from the ratio on the 0.48 um site grid. Release 1.0's factor gave 234 rows
+on the same netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Release 1.0 (run release_1_0)
+     - Release 1.1 flow (build b15)
    * - die
      - 1,360.80 x 907.20 um (1,234,518 um2)
-     - lane_signoff
+     - 1,292.64 x 861.84 um (1,114,049 um2)
    * - core
      - 1,340.64 x 884.52 um (1,185,823 um2)
-     - lane_signoff
-   * - die-area goal of the limits
-     - 1,250,000 um2, 1.2% above the die (sign-off ``goals`` check passes)
-     - lane_signoff
+     - 1,272.00 x 839.16 um (1,067,412 um2)
+   * - die-area goal of the limits, 1,250,000 um2
+     - 1.2% above the die
+     - 10.9% above the die
+   * - release 1.1 goal for the die, 1,140,000 um2
+     - missed
+     - 2.3% above the die
    * - standard cells after routing
      - 739,940 um2, 62.4% of the core
-     - lane_signoff
+     - 653,013 um2, 61.2% of the core
    * - hold buffers
-     - 0.52% of standard-cell area (flow's final report)
-     - lane_columns
+     - 0.52% of standard-cell area
+     - 0.45% of standard-cell area
 
-The routed area is 0.7% above the 734,752 um2 that the outline assumed for
-this netlist. ``make lane-utilization`` and ``make hold-share-lane`` were
-last run on the lane of run lane_closure (61.6% and 0.43%), not yet on the
-signed-off lane. A lane of exactly 1,250,000 um2 at 3:2 would be about
-1,369.3 by 912.9 um, so the lane can grow by about 8.5 um in width before
-its own goal is missed.
+The routed area of build b15 is 0.9% below the 658,944 um2 that the outline
+assumed. Its figures are the flow's final report; the release run of
+release 1.1 gives the signed-off ones.
 
 Lane pins and grid
 ~~~~~~~~~~~~~~~~~~
@@ -829,7 +834,8 @@ over 1,000 um from 151 to 50 and the longest net from 2,229 to 1,800 um
 stream ports above the lane's pins by query, so it follows the new order.
 
 Everything else sits on the south edge at a 4.8 um step. The clock pin is
-at the centre (x = 680.40 um), with the block time and ``ins_ready`` to its
+at the centre (x = 680.40 um in release 1.0, 646.56 um on the release 1.1
+outline), with the block time and ``ins_ready`` to its
 west and the insertion outputs to its east. The ring entry, ``clk_ring``,
 the resets and the test inputs are at the west end and the scan outputs and
 ring exit at the east end, so the ring hop to the next lane is short.
@@ -903,6 +909,43 @@ with 60.32 um gaps, centred on the die, so that the gap between banks 3 and
 edge and the lower row MX with its pins on its north edge, so both face the
 bank channel, where the queue keeps its bank registers. The channel between
 lanes 1 and 2 lies on the die centre and carries the issue path.
+
+Release 1.1 keeps the rule, and the top follows the smaller lane of the
+release 1.1 flow. The figures below are from build t15, the top built by
+make on the lane of build b15 (runs/release_1_1_builds.rst); the regions,
+banks, pins, channels and trunk are found by query as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Release 1.1 flow (build t15)
+   * - die width
+     - 4 x 1,292.64 + 3 x 40.32 + 2 x 99.6, on the site grid
+     - 5,491.20 um
+   * - die height
+     - half the width (2:1)
+     - 2,745.60 um
+   * - core
+     - margins of 10.08 and 11.34 um, 720 rows of 3.78 um
+     - 5,471.04 x 2,721.60 um (14,889,982 um2)
+   * - die area
+     - against the release 1.1 goal of 15,500,000 um2
+     - 15,076,735 um2, 2.7% below the goal (release 1.0: 16,608,159 um2)
+   * - lane channels
+     - the specification's limit is 50 um
+     - 40.32 um
+   * - lanes
+     - origins at x = 99.36, 1,432.32, 2,765.28 and 4,098.24 um, y = 1,852.20 um
+     - 861.84 um tall, y = 1,852.20 to 2,714.04 um
+   * - banks
+     - rows of eight centred on the die, 60.32 um gaps
+     - x = 1,587.78 to 3,904.42 um; upper row from y = 1,137.74 um (R0),
+       lower row from y = 650.08 um (MX)
+   * - top's own standard cells after routing
+     - flow's final report
+     - 423,779 um2; cells, lanes and banks 41.4% of the core
 
 Top placement regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1021,6 +1064,63 @@ before the upper quartile of the leaves therefore gets delay cells at its
 clock input, in up to four rounds (``flow/scripts/clock_balance.tcl``, used
 by both levels). The lane of run lane_columns took 3 of them.
 
+Release 1.1 builds the lane's tree in another way (``clock_leaves grouped``
+in ``flow/hcu_lane/config.tcl``; release 1.0's tree, described above, is
+``clock_leaves builder``). Release 1.0's builder left 1,020 leaves of 5.0
+sinks on average, every one an ``sg13g2_buf_16``, and its tree took 79,830
+um2, 10.9% of the lane's cells. In release 1.1:
+
+* the clock gates are first moved to the centre of their registers;
+* the registers of each clock net are cut into groups of at most 8, of equal
+  size, by halving along the longer side of their spread
+  (``flow/scripts/clock_leaves.tcl``), and each group gets a leaf at its
+  centre: ``sg13g2_buf_4``, or ``sg13g2_buf_8`` where the group spreads over
+  more than 250 um (half perimeter), and ``sg13g2_buf_16`` of equal size on
+  the port-register nets, whose window is the narrow one. On ``sg13g2_buf_4``
+  alone, 9 wide leaves gave clock slews of up to 229 ps at the typical
+  corner against sign-off's 150 ps (build b13);
+* a gated net of up to 8 leaves gets a single ``sg13g2_buf_8`` after its
+  gate; the larger gated nets, the clock ports' nets and the port roots' nets
+  get the builder's levels above the leaves, on ``sg13g2_buf_2`` and
+  ``sg13g2_buf_16``, at most 8 loads a buffer;
+* the balance carries the gaps of the early leaves up the tree and puts one
+  delay cell in front of the highest cell that a whole early subtree
+  shares (``balance_subtrees``); leaf by leaf, the same gaps took 645 cells in
+  place of 288 (trial lane_s1).
+
+The trials that decided these settings, the failed ones too, are in
+runs/lane_tree_trials.rst, and the full builds in
+runs/release_1_1_builds.rst. On the lane of build b15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run release_1_0)
+     - Release 1.1 flow (build b15)
+   * - clock-tree cells (buffers, gates, delay cells, dummy loads)
+     - 79,830 um2, 1,876 cells
+     - 25,238 um2, 1,174 cells (bound 30,000 um2)
+   * - clk_core mean arrival, skew (sign-off, slow corner)
+     - 2.124 ns, 0.257 ns
+     - 1.946 ns, 0.495 ns
+   * - port skew, clock slew (sign-off)
+     - 0.165 ns, 83.9 ps
+     - 0.329 ns, 128.4 ps
+   * - clk_core port-register window (flow, slow corner)
+     - 0.208 ns
+     - 0.154 ns
+   * - published latency, clk_core and clk_ring
+     - 1.693 ns, 0.660 ns
+     - 1.678 ns, 0.607 ns
+   * - power at the sign-off workload (sign-off)
+     - 31.56 mW
+     - 26.16 mW
+
+The sign-off figures of build b15 are from ``signoff run`` in a folder of its
+own, which passed every check but the record, whose figures it was not yet
+written with (runs/release_1_1_builds.rst).
+
 The lane publishes one clock latency, the mean ``clk_core`` arrival at its
 registers at the slow corner, with ``flow/views.tcl`` and beside its timing
 views (``hcu_lane_latency.txt``). It is measured on the routed database
@@ -1085,6 +1185,58 @@ pins nearest together. Then each branch's delay cells take the sizes that
 bring its mean arrival nearest the lane flops', and a branch still early by
 more than 0.1 ns gets one more cell. The ECO places the changed cells and
 routes their nets again like any other change.
+
+In release 1.1 the trees below the branch buffers follow the lane's rules
+(``clock_leaves grouped`` in ``flow/dinant_hcu/config.tcl``): leaves by
+grouping on ``sg13g2_buf_4`` (``sg13g2_buf_8`` over 250 um,
+``sg13g2_buf_16`` on the port-register branch), clock gates moved to their
+registers, a single ``sg13g2_buf_8`` after each gate of up to 8 leaves,
+builder levels on ``sg13g2_buf_2`` and ``sg13g2_buf_16``, and the balance by
+subtrees, still to the latest leaf. The latest leaves are those behind the
+four ``g_batch`` load gates of the queue; leaf by leaf, the balance to them
+took 1,012 cells, by subtrees 367 (runs/top_tree_trials.rst). The trunk, the
+lane branches and the branch delays are as above. The router keeps 0.30 of
+Metal3 back at the top in place of the placer's 0.50: with 0.50, global
+routes across the bank channel went round the lower bank row, the channel's
+registers were clocked 0.6 ns after the band's at the fast corner, and the
+route stage's hold repair met 563 failing endpoints. On the top of build t15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run release_1_0)
+     - Release 1.1 flow (build t15)
+   * - clock-tree cells at 6_final
+     - 57,879 um2
+     - 26,512 um2, 1,218 cells
+   * - ties
+     - 3,981
+     - 741
+   * - clk_core mean arrival, skew of the top's registers, slow corner
+     - 3.710 ns, 0.258 ns (sign-off)
+     - 3.641 ns, 0.389 ns (flow's final report)
+   * - lane flops that the top balanced to at the tree stage
+     - pins plus 1.693 ns
+     - pins plus 1.678 ns (3.926 ns)
+   * - flat ``clk_core`` insertion, skew, port-register spread, lane pins
+     - 4.135, 0.345, 0.265, 0.019 ns
+     - 4.218, 0.565, 0.223, 0.037 ns
+   * - flat ``clk_ring`` insertion, skew, port-register spread, lane pins
+     - 2.658, 0.151, 0.122, 0.062 ns
+     - 2.840, 0.395, 0.079, 0.018 ns
+   * - flat setup (slow), hold (fast)
+     - +0.1278, +0.0518 ns
+     - +0.1119, +0.0515 ns
+
+The flat figures of build t15 are from ``make flat-timing`` on builds b15
+and t15 (FLAT TIMING PASS). The flat ``clk_core`` skew, 0.565 ns against the
+limit of 0.6 ns, is set inside the lane: its earliest registers are the
+criterion's ``u_root_den`` exponent registers at 3.452 ns and its latest the
+record buffer's context words at 4.017 ns. The lane's skew, 0.495 ns in
+sign-off, is over its 0.35 ns share of the table below, which was derived
+for release 1.0's tree; the limit across both levels holds with 35 ps to
+spare.
 
 Every bank read-data output drives a buffer beside its pin first, in the
 bank channel that the pins face, and the stub between them is kept from
@@ -1818,32 +1970,63 @@ clock-tree database.
    * - Goal
      - Bound
      - Release 1.0
+     - Release 1.1 flow (builds b15, t15)
    * - lane standard cells after routing (cell_area_um2)
      - 670,000 um2 at most
      - 739,940 um2
+     - 653,013 um2
    * - lane clock-tree cells, gates included
      - 30,000 um2 at most
      - 79,830 um2 (clock-tree stage)
+     - 25,238 um2 (6_final)
    * - lane power at the sign-off workload (power_mw)
      - 28.0 mW at most
      - 31.56 mW
+     - 26.16 mW
    * - lane die, 3:2 at 62% utilization
      - 1,140,000 um2 at most
      - 1,234,518 um2
+     - 1,114,049 um2 at 61.2%
    * - top die, 2:1
      - 15,500,000 um2 at most
      - 16,608,159 um2
+     - 15,076,735 um2
+
+The release 1.1 figures are from full builds of the release 1.1 flow and
+``signoff run`` on them in folders of their own (runs/release_1_1_builds.rst),
+not from a release run, which is still to be made.
 
 The means, each with its record:
 
 * Ties. Placement puts up to 8 pins within 80 um on one tie
-  (``flow/scripts/ties.tcl``, ``runs/tie_groups.rst``).
-* Lane tree. Leaves of 7 or 8 registers by grouping, the clock gates moved
-  to their registers, a single root buffer after the gates of up to 8
-  leaves, and the builder's levels above (Lane tree, above, still describes
-  release 1.0's tree; ``runs/lane_tree_trials.rst``).
+  (``flow/scripts/ties.tcl``, ``runs/tie_groups.rst``): 752 ties in the lane
+  in place of 4,907, and 741 at the top in place of 3,981.
+* Lane tree. Leaves of 7 or 8 registers by grouping, wide ones on
+  ``sg13g2_buf_8``, the clock gates moved to their registers, a single root
+  buffer after the gates of up to 8 leaves, the builder's levels above, and
+  the balance by subtrees (Lane tree, above; ``runs/lane_tree_trials.rst``).
+* Top tree. The same rules below the trunk and branches, and the router
+  keeping 0.30 of Metal3 back (Top trunk and branches, above;
+  ``runs/top_tree_trials.rst``).
 * Repair buffers. The area report breaks them down by the repair that added
-  them. At the lane's tree stage 3,928 of its 4,369 ``sg13g2_buf_1`` are
-  fanout repair, which the fanout limit of 8 asks for; 880 of them are on
-  the scan enable.
-* Outlines, the top's tree and ties, and power: not yet done.
+  them. In the routed lane of build b15, 3,850 of its ``sg13g2_buf_1`` are
+  fanout repair, which the fanout limit of 8 asks for; 899 of them are on
+  the scan enable, whose 5,037 loads need at least about 720 buffers of
+  fanout 8.
+* Outlines. The lane's growth factor is 1.13 (Lane outline), and the top
+  follows the lane row at 2:1 (Top outline).
+
+.. image:: images/hcu_lane_routed_1_1.png
+   :width: 100%
+   :alt: hcu_lane of build b15 routed, cells by unit
+
+.. image:: images/dinant_hcu_routed_1_1.png
+   :width: 100%
+   :alt: dinant_hcu of build t15 routed, the lanes along the north edge and
+         the banks below the band
+
+The pictures show the routed lane of build b15 and the routed top of build
+t15 by unit, drawn from their final DEF by ``flow/scripts/layout_picture.py``
+(``make lane-picture top-picture``), with fillers and the power grid left out.
+``images/hcu_lane_density_1_1.png`` is the lane's density picture of the
+same build (``make lane-density``).

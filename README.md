@@ -182,26 +182,50 @@ against the README's earlier ones, is `runs/release_1_0.rst`.
 Release 1.1 takes back area and clock power by flow work alone, with the
 RTL frozen and the benches locked (specification, Release 1.1). Its goals
 stand as `[[goal]]` entries in `signoff/hcu_lane.toml` and
-`signoff/dinant_hcu.toml`: lane cells after routing at most 670,000 um2,
-lane power at most 28.0 mW, lane die at most 1,140,000 um2 and top die at
-most 15,500,000 um2, with the top's cell area and power recorded. The
-lane's clock-tree cells have a bound of 30,000 um2, read from the area
-report. Every release 1.0 target stays. Main's flow already differs from
-release 1.0's (ties are grouped in placement), so release 1.0 is built from
-its own commit, 36aa8c0.
+`signoff/dinant_hcu.toml`. Every release 1.0 target stays. Main's flow
+differs from release 1.0's, so release 1.0 is built from its own commit,
+36aa8c0. The release run of release 1.1 has not been made: the figures
+below are from the full builds b15 (lane) and t15 (top) of the release 1.1
+flow and from `signoff run` on them in folders of their own
+(`runs/release_1_1_builds.rst`).
 
-| Work | State | Run |
+| Goal | Bound | Release 1.0 | Release 1.1 flow | Run |
+|---|---|---|---|---|
+| Lane cells after routing | 670,000 um2 | 739,940 um2 | 653,013 um2 | b15, sign-off goals 6 of 6 |
+| Lane clock-tree cells | 30,000 um2 | 79,830 um2 | 25,238 um2 (1,174 cells) | b15, area report |
+| Lane power | 28.0 mW | 31.56 mW | 26.16 mW (clock 6.20 mW, 11.22 in release 1.0) | b15, sign-off power |
+| Lane die, 3:2 at 62% | 1,140,000 um2 | 1,234,518 um2 | 1,114,049 um2 (1,292.64 x 861.84 um), 61.2% | b15, sign-off placement, `make lane-utilization` |
+| Top die, 2:1 | 15,500,000 um2 | 16,608,159 um2 | 15,076,735 um2 (5,491.20 x 2,745.60 um) | t15 |
+| Top clock-tree cells, ties | recorded | 57,879 um2, 3,981 ties | 26,512 um2, 741 ties | t15, area report |
+
+| Work | State | Record |
 |---|---|---|
-| Area by class at each stage | in `make backend`; release 1.0's excerpt in `runs/area_classes_release_1_0.txt` | release_1_0 databases |
-| Ties, up to 8 pins within 80 um on one tie | in placement at both levels; lane 742 ties (5,385 um2) in place of 4,907 (35,613 um2), top 750 in place of 3,981, at placement | `runs/tie_groups.rst` |
-| Lane tree by grouped leaves | the lane's setting since trial tree_t10, not yet routed in a full build. Ten trials at the tree stage on release 1.0's placement (release 1.0: 79,830 um2 of clock-tree cells, skew 0.319 ns). tree_t10: 29,836 um2, skew 0.454 ns, port window 0.148 ns, setup +0.09 and hold +0.04 ns; at global route no overflow and setup -1.208 ns before repair, against release 1.0's -1.516 ns | `runs/lane_tree_trials.rst` |
-| Repair buffers by purpose | reported; 3,928 of the lane's 4,369 sg13g2_buf_1 at the tree stage are fanout repair, which the fanout limit of 8 asks for, 880 of them on the scan enable (5,037 loads) | `runs/area_classes_release_1_0.txt` |
-| Outlines, top tree and ties, power, records, release run | not started | |
+| Area by class at each stage | in `make backend`; excerpts for release 1.0 and for builds b15 and t15 | `runs/area_classes_release_1_0.txt`, `runs/area_classes_release_1_1_builds.txt` |
+| Ties, up to 8 pins within 80 um | both levels; lane 752 ties in place of 4,907, top 741 in place of 3,981; LVS and the antenna check pass on the lane of b15 | `runs/tie_groups.rst` |
+| Lane tree | grouped leaves (wide ones on `sg13g2_buf_8`), gates moved, single gated roots, balance by subtrees | `runs/lane_tree_trials.rst` |
+| Top tree | the lane's rules below the trunk and branches; the router keeps 0.30 of Metal3 back | `runs/top_tree_trials.rst` |
+| Repair buffers | reported by purpose; 3,850 of the lane's sg13g2_buf_1 at 6_final are fanout repair, which the fanout limit of 8 asks for, 899 of them on the scan enable | area report |
+| Outlines | lane growth factor 1.13 (222 rows); the top follows at 2:1 | specification, Lane outline and Top outline |
+| Record | `runs/signoff.csv` written again from builds b15 and t15 | `runs/release_1_1_builds.rst` |
+| Release run | not made; it starts a session in a fresh clone | |
 
-Open: the first full lane build with grouped ties and a grouped tree
-(tree_t3's settings) routed with 0 DRC and 0 antenna violations at 665,845
-um2 of cells, then stopped at the ECO's extraction on leaf net names that
-SPEF cannot read; the names are fixed (`runs/tie_groups.rst`). LVS, the
-goals and every release 1.0 target are still to be shown on a full build
-of both levels, and none of the release 1.1 goals is met by a signed-off
-database yet.
+On these builds the flat timing passes in both modes at both corners
+(setup +0.1119 ns, hold +0.0515 ns; `clk_core` insertion 4.218 ns, skew
+0.565 ns against 0.6 ns, port-register spread 0.223 ns, lane pins 0.037 ns)
+and every own check passes (scan shift, hold share 0.69% flat and 0.65% in
+the lane, utilization 61.2%, channels 40.32 um, four-state check).
+
+Open and weak:
+- The release 1.1 run (`make signoff` in a fresh clone) and `make
+  drc-extra` on its top GDS are still to be made.
+- The lane's clock skew is 0.495 ns (sign-off), over the 0.35 ns share
+  that was derived for release 1.0's tree, and the flat `clk_core` skew
+  leaves 35 ps to its 0.6 ns limit. The lane's skew grew from 0.290 ns at
+  the tree stage to 0.495 ns after routing, and the cause is not found.
+- The lane's port skew in sign-off is 0.329 ns (0.165 ns in release 1.0).
+- The top's register skew is 0.389 ns in the flow's final report (0.258 ns
+  in release 1.0).
+- The flow's own electrical report counts antenna diodes as fanout loads,
+  which sign-off leaves aside; its fanout lines on diode nets are not
+  misses.
+
