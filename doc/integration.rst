@@ -24,6 +24,59 @@ after), the top's by ``make drc-extra``. This is release 1.0, commit
 36aa8c0. Every figure is given with the run that made it, in a Run column
 or in the text.
 
+Release 1.1, for planning
+-------------------------
+
+Release 1.1 is not yet released; everything in these notes below this
+section is release 1.0's. The release 1.1 flow makes both levels smaller
+at the same RTL and ports, so the chip should plan for the figures below,
+from the full builds b15 (lane) and t15 (top) of that flow and ``make
+flat-timing`` on them (Dinant-HCU specification, Release 1.1). The release
+run of release 1.1 will restate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1 flow (builds b15, t15)
+   * - die of ``dinant_hcu``
+     - 5,763.36 x 2,881.68 um
+     - 5,491.20 x 2,745.60 um (15,076,735 um2)
+   * - core
+     - 5,743.20 x 2,857.68 um
+     - 5,471.04 x 2,721.60 um, from (10.08, 11.34) um
+   * - lane outline, origins
+     - 1,360.80 x 907.20 um; x = 99.36, 1,500.48, 2,901.60, 4,302.72 um
+     - 1,292.64 x 861.84 um; x = 99.36, 1,432.32, 2,765.28, 4,098.24 um,
+       y = 1,852.20 um
+   * - north issue pins
+     - centred on x = 2,881.68 um
+     - centred on x = 2,745.60 um (``issue_valid`` at 2,729.28 um to
+       ``issue_data[15]`` at 2,761.92 um)
+   * - north stream pins
+     - above each lane's own pins, by data column
+     - the same rule on the new lane origins
+   * - west pins
+     - ``clk_core`` at y = 1,913.10 um down to y = 1,614.90 um
+     - ``clk_core`` at y = 1,822.38 um down to ``ring_out_data[15]`` at
+       y = 1,524.18 um, the same order and 4.2 um step
+   * - published lane latency
+     - 1.693 ns ``clk_core``, 0.660 ns ``clk_ring``
+     - 1.678 ns ``clk_core``, 0.607 ns ``clk_ring``
+   * - ``clk_core`` at the top's registers, flat, slow and fast
+     - mean 3.710 ns (sign-off), 1.619 ns
+     - 3.499 to 3.887 ns, 1.545 to 1.687 ns
+   * - ``clk_core`` at the lanes' port registers, flat, slow and fast
+     - 3.6472 to 3.9120 ns, 1.6008 to 1.6999 ns
+     - 3.4820 to 3.7051 ns, 1.5609 to 1.6325 ns
+   * - ``clk_core`` insertion, skew across both levels, flat (slow)
+     - 4.1352 ns, 0.3446 ns
+     - 4.2175 ns, 0.5645 ns (limits 5.1 and 0.6 ns)
+   * - ``clk_ring`` at the top's registers, flat, slow and fast
+     - mean 2.409 ns, 1.075 ns
+     - 2.402 to 2.468 ns, 1.062 to 1.095 ns
+
 Outline and pins
 ----------------
 
