@@ -210,11 +210,16 @@ signoff:
 # file. make signoff then compares with it. The lane runs first and in its
 # usual folder, since the top's LVS and levels checks read the lane's run
 # there: with the lane's run elsewhere, the top's LVS stopped on "nothing
-# shows that this macro is clean".
+# shows that this macro is clean". The top's record run takes only the groups
+# that give its recorded figures: outside the release bars a whole run also
+# takes the kit's extra DRC decks, over four hours on the top (the release 1.1
+# build's record run was stopped in them after an hour, every other group
+# passed), and release 1.0's top record was written with the same groups.
 .PHONY: signoff-record
 signoff-record:
 	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane
-	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu
+	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu \
+	  --only bench,size,placement,routing,power,slack,constrained,exceptions
 
 # The kit's extra DRC rules on the top's GDS as it stands, in a sign-off run
 # of its own (over five hours on the top). The GDS's checksum is written before

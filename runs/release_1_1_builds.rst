@@ -130,3 +130,151 @@ its earliest registers are the criterion's ``u_root_den`` exponent
 registers (1.530 ns) and its latest the record buffer's context words
 behind ``sg13g2_buf_4`` leaves (2.025 ns). The cause of the growth was not
 found in this build; it is listed among the open items.
+
+Build t15
+---------
+
+The top on the lane of build b15, with the grouped tree below the trunk and
+branches and the router keeping 0.30 of Metal3 back. ``make backend
+THREADS=8`` at 617eee4, which also wrote the pictures, the area reports and
+the hand-off (29 files, every hand-off check passing).
+
+.. code-block:: text
+
+   tree stage     setup +0.06, hold +0.06 ns; clk_core skew 0.155 ns, port window
+                  0.013 ns; lane flops 3.926 ns (pins plus 1.678 ns), top flops
+                  3.896 ns; 311 balance cells; 416,873 um2 of cells
+   route clock    global route, tree as built: setup -0.364 ns, hold -0.042 ns
+                  at 58 endpoints; balanced: -0.042 ns at 57
+   route stage    global route setup -0.54 ns, hold -0.04 ns; hold repair at 203
+                  endpoints; 0 router violations
+   ECO round 1    extracted setup -1.345 ns -> +0.359 ns, hold +0.052 ns;
+                  48 cells added, 159 resized
+   ECO round 2    extracted setup +0.273 -> +0.441 ns; 1 cell added, 16 resized
+   final (flow)   setup +0.43 ns slow, hold +0.05 ns fast
+                  clk_core mean 3.641 ns, skew 0.389 ns (slow); clk_ring skew
+                  0.067 ns; hold buffers 1.13%
+                  cells, lanes and banks 6,165,945 um2 in a core of
+                  14,889,982 um2, utilization 41.4%
+   6_final        clock tree 26,512 um2 (1,218 cells), 741 ties (5,378 um2)
+
+Sign-off. The top's record run (``signoff run signoff/dinant_hcu.toml --record
+-j 7 --out build/signoff/dinant_hcu``), made beside the lane's record run,
+took the kit's extra DRC decks too, since it is not a release run; it was
+stopped after an hour in them (extra0 and extra4 still running). Every group
+that had ended passed: lock 3 of 3, design, size, structure, equiv 6 of 6,
+crossings 7 of 7, bench 16 of 16, placement, antenna, grid, rtl, coverage,
+parasitics, electrical 19 of 19, slack 36 of 36, corners, power, gatesim 24
+of 24, macros 11 of 11, routing, clocks 16 of 16, constrained, exceptions,
+sdc, ir (worst drop 0.06%, 0.703 mV), mutants 2 of 2 and lvs 11 of 11. Of
+the DRC decks, front, back and wells and the extra decks 1, 2, 3 and 5 had
+written empty report databases; this is not sign-off's DRC verdict, which
+the stopped run did not give, and goals and record did not run. The record
+was then written by a run of the figure groups alone, as for release 1.0:
+
+.. code-block:: text
+
+   signoff run signoff/dinant_hcu.toml --record -j 8 --out build/signoff/dinant_hcu \
+     --only bench,size,placement,routing,power,slack,constrained,exceptions
+   SIGNOFF PARTIAL dinant_hcu: 8 passed; record: 17 figures written to runs/signoff.csv
+   die_area_um2=1.5077e+07 core_area_um2=1.489e+07 cell_area_um2=4.3497e+05
+   power_mw=120.37 (clock 7.08; each lane counted with the 26.16 mW of its
+   own run) setup_slack_ns=0.4335 hold_slack_ns=0.052423
+
+``make signoff-record`` now runs the top with these groups.
+
+Flat timing and own checks
+--------------------------
+
+``make flat-timing THREADS=4`` on b15 and t15: FLAT TIMING PASS.
+
+.. code-block:: text
+
+   mode   corner     setup      hold  clock     insertion    skew port_spread lane_pins
+   func   slow     0.1119    0.1553  clk_core     4.2175  0.5645      0.2231    0.0369
+   func   slow     0.1119    0.1553  clk_ring     2.8395  0.3952      0.0791    0.0177
+   func   fast     3.1903    0.0515  clk_core     1.7980  0.2056      0.0716    0.0087
+   func   fast     3.1903    0.0515  clk_ring     1.2501  0.1737      0.0281    0.0060
+   shift  slow     7.5711    0.1554  clk_core     4.2175  0.5645      0.2231    0.0369
+   shift  fast     9.1166    0.0515  clk_core     1.7980  0.2056      0.0716    0.0087
+
+``make -k target-checks four-state THREADS=4``:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS hcu_lane: 3 chains shift their traced length
+   SCAN SHIFT PASS dinant_hcu: 15 chains shift their traced length
+   HOLD SHARE PASS: 0.69% of standard-cell area, flat, dinant_hcu and 4 x hcu_lane, limit 10.0%
+   HOLD SHARE PASS: 0.65% of standard-cell area, hcu_lane, limit 10.0%
+   LANE UTILIZATION PASS: 61.2% of the core, target 62% within 2 points
+   LANE CHANNELS PASS: u_lane0-u_lane1 40.32, u_lane1-u_lane2 40.32, u_lane2-u_lane3 40.32 um, limit 50.0 um
+   XCHECK PASS hcu_lane: 5 control outputs known in every sample
+   XCHECK PASS dinant_hcu: 11 control outputs known in every sample
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run release_1_0)
+     - b15 and t15
+     - Cause
+   * - lane cells after routing
+     - 739,940 um2
+     - 653,013 um2
+     - ties 5,458 um2 in place of 35,613; clock tree 25,238 um2 in place of
+       79,830
+   * - lane die
+     - 1,234,518 um2
+     - 1,114,049 um2
+     - growth factor 1.13 in place of 1.26
+   * - lane power (clock)
+     - 31.56 mW (11.22 mW)
+     - 26.16 mW (6.20 mW)
+     - fewer and smaller clock buffers, shorter wires
+   * - lane setup, hold (sign-off)
+     - +0.094429, +0.054768 ns
+     - +0.111941, +0.051503 ns
+     -
+   * - lane clock mean, skew, port skew, slew (sign-off)
+     - 2.124 ns, 0.257 ns, 0.165 ns, 83.9 ps
+     - 1.946 ns, 0.495 ns, 0.329 ns, 128.4 ps
+     - weaker leaves; the routed skew's growth is not explained
+   * - published lane latency
+     - 1.693, 0.660 ns
+     - 1.678, 0.607 ns
+     -
+   * - top cells (sign-off)
+     - 487,415 um2
+     - 434,970 um2
+     - ties 741 in place of 3,981; clock tree 26,512 um2 in place of 57,879
+   * - top die
+     - 16,608,159 um2
+     - 15,076,735 um2
+     - the lane row 272 um shorter
+   * - top power
+     - 145.92 mW
+     - 120.37 mW
+     - four lanes at 26.16 mW in place of 31.56, top clock 7.08 mW
+   * - top setup, hold (sign-off)
+     - +0.45822, +0.051802 ns
+     - +0.4335, +0.052423 ns
+     -
+   * - flat setup, hold
+     - +0.1278, +0.0518 ns
+     - +0.1119, +0.0515 ns
+     -
+   * - flat clk_core insertion, skew, port spread
+     - 4.135, 0.345, 0.265 ns
+     - 4.218, 0.565, 0.223 ns
+     - the lane's skew
+   * - IR drop, lane and top
+     - 0.100%, 0.074%
+     - 0.117%, 0.06%
+     -
+   * - hold buffers, flat and lane (own check)
+     - 0.59%, 0.52%
+     - 0.69%, 0.65%
+     -

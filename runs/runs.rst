@@ -238,3 +238,53 @@ beside this file give the causes and fixes.
      - none
      - main decks pass at both levels; extra decks pass at both levels on the same GDS (--only drc; the top's by make drc-extra, 3 h 30 min); LVS match
      - lane 62.4%, top 40.8%
+   * - lane_tree_trials, lane_s1
+     - hcu_lane
+     - 51594b7
+     - clock tree (trials, release 1.0 placement and build b12's)
+     - +0.06 ns (lane_s1, tree stage)
+     - 0
+     - +0.03 ns
+     - not routed
+     - not run
+     - clock tree 24,529 um2 in lane_s1 (release 1.0: 79,830 um2)
+   * - top_tree_trials
+     - dinant_hcu
+     - 51594b7, 617eee4
+     - clock tree (top_b, top_g1, top_g2, topfp); global route (gr_a to gr_d)
+     - +0.07 ns (top_g2, tree stage)
+     - 0
+     - +0.05 ns (top_g2); -0.057 ns at global route (gr_a)
+     - none
+     - not run
+     - clock tree 26,967 um2 in top_g2 (release 1.0's tree: 57,961 um2)
+   * - release_1_1_builds, b13
+     - hcu_lane
+     - 51594b7
+     - GDS; sign-off in a folder of its own
+     - +0.11292 ns
+     - 0
+     - +0.048236 ns
+     - none
+     - main decks pass, LVS match; clocks fail (typical-corner clock slew 228.55 ps)
+     - 61.2%
+   * - release_1_1_builds, t13
+     - dinant_hcu
+     - 51594b7
+     - route stage, stopped (GRT-0232 after hold repair)
+     - -2.59 ns at global route
+     - not read
+     - -0.263 ns at global route
+     - none at the first global route
+     - not run
+     - not routed
+   * - release_1_1_builds, b15 and t15
+     - both
+     - 617eee4
+     - GDS; sign-off record runs; flat timing and own checks
+     - lane +0.111941 ns; top +0.43 ns (flow); flat +0.1119 ns
+     - 0
+     - lane +0.051503 ns; top +0.05 ns (flow); flat +0.0515 ns
+     - none
+     - lane main decks pass, LVS match, SIGNOFF PASS hcu_lane (record run); top in runs/release_1_1_builds.rst
+     - lane 61.2%, top 41.4%

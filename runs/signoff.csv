@@ -3,19 +3,19 @@ dinant_hcu,bench_issue_interval_cycles,1
 dinant_hcu,bench_one_bank_issue_interval_cycles,1.38
 dinant_hcu,bench_one_bank_particle_interval_cycles,2.965
 dinant_hcu,bench_particle_interval_cycles,2.994
-dinant_hcu,cell_area_um2,487415
-dinant_hcu,core_area_um2,1.64122e+07
-dinant_hcu,die_area_um2,1.66082e+07
+dinant_hcu,cell_area_um2,434970
+dinant_hcu,core_area_um2,1.489e+07
+dinant_hcu,die_area_um2,1.50766e+07
 dinant_hcu,excepted_endpoints,1560
 dinant_hcu,exceptions,14
-dinant_hcu,hold_slack_ns,0.051802
+dinant_hcu,hold_slack_ns,0.052423
 dinant_hcu,max_delays_ns,10
 dinant_hcu,period_ns,10
-dinant_hcu,power_mw,145.92
-dinant_hcu,setup_slack_ns,0.45822
+dinant_hcu,power_mw,120.367
+dinant_hcu,setup_slack_ns,0.433496
 dinant_hcu,synth_cells,17472
 dinant_hcu,timed_endpoints,19507
-dinant_hcu,wire_length_um,2.76584e+06
+dinant_hcu,wire_length_um,2.62955e+06
 hcu_lane,bench_interval_cycles,12
 hcu_lane,bench_latency_cycles,37
 hcu_lane,cell_area_um2,653013

@@ -197,6 +197,7 @@ flow and from `signoff run` on them in folders of their own
 | Lane die, 3:2 at 62% | 1,140,000 um2 | 1,234,518 um2 | 1,114,049 um2 (1,292.64 x 861.84 um), 61.2% | b15, sign-off placement, `make lane-utilization` |
 | Top die, 2:1 | 15,500,000 um2 | 16,608,159 um2 | 15,076,735 um2 (5,491.20 x 2,745.60 um) | t15 |
 | Top clock-tree cells, ties | recorded | 57,879 um2, 3,981 ties | 26,512 um2, 741 ties | t15, area report |
+| Top cells, power | recorded | 487,415 um2, 145.92 mW | 434,970 um2, 120.37 mW (clock 7.08 mW) | t15, sign-off record run |
 
 | Work | State | Record |
 |---|---|---|
@@ -215,9 +216,18 @@ On these builds the flat timing passes in both modes at both corners
 and every own check passes (scan shift, hold share 0.69% flat and 0.65% in
 the lane, utilization 61.2%, channels 40.32 um, four-state check).
 
+Sign-off on these builds: the lane's record run gives SIGNOFF PASS
+hcu_lane (goals 6 of 6). The top's whole run was stopped in the kit's extra
+DRC decks, which a run outside the release bars takes (over four hours at
+the top); every group that had ended passed, LVS and IR drop among them, but
+its DRC verdict and its goals check were not reached. The top's record was
+written by a run of the figure groups alone, as for release 1.0, and `make
+signoff-record` now runs the top that way.
+
 Open and weak:
 - The release 1.1 run (`make signoff` in a fresh clone) and `make
-  drc-extra` on its top GDS are still to be made.
+  drc-extra` on its top GDS are still to be made. Sign-off's DRC verdict
+  and goals check at the top are still to be seen on the release 1.1 flow.
 - The lane's clock skew is 0.495 ns (sign-off), over the 0.35 ns share
   that was derived for release 1.0's tree, and the flat `clk_core` skew
   leaves 35 ps to its 0.6 ns limit. The lane's skew grew from 0.290 ns at
