@@ -214,12 +214,14 @@ signoff:
 # that give its recorded figures: outside the release bars a whole run also
 # takes the kit's extra DRC decks, over four hours on the top (the release 1.1
 # build's record run was stopped in them after an hour, every other group
-# passed), and release 1.0's top record was written with the same groups.
+# passed). The goals group is taken too, since the goals' own figures
+# (top_cell_area_um2, top_power_mw) are recorded; without it the release
+# check failed on their missing rows.
 .PHONY: signoff-record
 signoff-record:
 	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane
 	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu \
-	  --only bench,size,placement,routing,power,slack,constrained,exceptions
+	  --only bench,size,placement,routing,power,slack,constrained,exceptions,goals
 
 # The kit's extra DRC rules on the top's GDS as it stands, in a sign-off run
 # of its own (over five hours on the top). The GDS's checksum is written before

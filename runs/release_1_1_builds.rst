@@ -128,8 +128,13 @@ As b13, with the leaves whose registers spread over more than 250 um on
 The lane's skew grew from 0.290 ns at the tree stage to 0.495 ns routed:
 its earliest registers are the criterion's ``u_root_den`` exponent
 registers (1.530 ns) and its latest the record buffer's context words
-behind ``sg13g2_buf_4`` leaves (2.025 ns). The cause of the growth was not
-found in this build; it is listed among the open items.
+behind ``sg13g2_buf_4`` leaves (2.025 ns). At the tree stage, on placement
+parasitics with the SDC's driver on the pin, the same context words were
+the latest (1.958 ns) and the criterion's ``scaled`` registers behind an
+``sg13g2_buf_8`` leaf the earliest (1.667 ns): routing moved the latest
+registers 0.07 ns later and the ``u_root_den`` registers ahead of all the
+others. The cause of the growth was not found in this build; it is listed
+among the open items.
 
 Build t15
 ---------
@@ -181,7 +186,14 @@ was then written by a run of the figure groups alone, as for release 1.0:
    power_mw=120.37 (clock 7.08; each lane counted with the 26.16 mW of its
    own run) setup_slack_ns=0.4335 hold_slack_ns=0.052423
 
-``make signoff-record`` now runs the top with these groups.
+A check at the release bars on the same databases (``signoff run
+signoff/dinant_hcu.toml --release -j 8 --out build/try/dinant_hcu``, not the
+release run) passed 30 groups, drc 3 of 3 (main decks, 1,328 s), lvs 11 of
+11, mutants, gatesim, levels and goals 4 of 4 among them, and failed only
+the record: the goals' own figures, ``top_cell_area_um2`` and
+``top_power_mw``, had no rows, since the record run had left the goals group
+out. The record was written again with ``goals`` added to the groups (19
+figures), and ``make signoff-record`` now runs the top with these groups.
 
 Flat timing and own checks
 --------------------------

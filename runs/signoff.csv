@@ -15,6 +15,8 @@ dinant_hcu,power_mw,120.367
 dinant_hcu,setup_slack_ns,0.433496
 dinant_hcu,synth_cells,17472
 dinant_hcu,timed_endpoints,19507
+dinant_hcu,top_cell_area_um2,434970
+dinant_hcu,top_power_mw,120.367
 dinant_hcu,wire_length_um,2.62955e+06
 hcu_lane,bench_interval_cycles,12
 hcu_lane,bench_latency_cycles,37
