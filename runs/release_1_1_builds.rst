@@ -195,6 +195,20 @@ the record: the goals' own figures, ``top_cell_area_um2`` and
 out. The record was written again with ``goals`` added to the groups (19
 figures), and ``make signoff-record`` now runs the top with these groups.
 
+The checks at the release bars were then run again on the same databases,
+each in a folder of its own (not the release run, which starts from a fresh
+clone):
+
+.. code-block:: text
+
+   signoff run signoff/hcu_lane.toml --release -j 6 --out build/try/hcu_lane
+   SIGNOFF PASS hcu_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+     record 17 of 17, goals 6 of 6, drc 3 of 3 (main decks), lvs 8 of 8
+   signoff run signoff/dinant_hcu.toml --release -j 8 --out build/try/dinant_hcu
+   SIGNOFF PASS dinant_hcu: 31 passed; not applicable: frozen, rebuilt, faults
+     record 21 of 21, goals 4 of 4, drc 3 of 3 (main decks), lvs 11 of 11,
+     levels 1 of 1, macros 11 of 11
+
 Flat timing and own checks
 --------------------------
 

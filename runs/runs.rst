@@ -286,5 +286,5 @@ beside this file give the causes and fixes.
      - 0
      - lane +0.051503 ns; top +0.05 ns (flow); flat +0.0515 ns
      - none
-     - lane main decks pass, LVS match, SIGNOFF PASS hcu_lane (record run); top in runs/release_1_1_builds.rst
+     - main decks pass at both levels, LVS match; SIGNOFF PASS at the release bars at both levels in folders of their own; extra decks not run
      - lane 61.2%, top 41.4%

@@ -216,18 +216,17 @@ On these builds the flat timing passes in both modes at both corners
 and every own check passes (scan shift, hold share 0.69% flat and 0.65% in
 the lane, utilization 61.2%, channels 40.32 um, four-state check).
 
-Sign-off on these builds: the lane's record run gives SIGNOFF PASS
-hcu_lane (goals 6 of 6). The top's whole run was stopped in the kit's extra
-DRC decks, which a run outside the release bars takes (over four hours at
-the top); every group that had ended passed, LVS and IR drop among them, but
-its DRC verdict and its goals check were not reached. The top's record was
-written by a run of the figure groups alone, as for release 1.0, and `make
-signoff-record` now runs the top that way.
+Sign-off on these builds, each level in a folder of its own (not the
+release run): `signoff run --release` gives **SIGNOFF PASS hcu_lane** (29
+passed, goals 6 of 6) and **SIGNOFF PASS dinant_hcu** (31 passed, goals 4
+of 4, DRC on the main decks and LVS included). `runs/signoff.csv` holds
+their figures; `make signoff-record` runs the top with the figure and goal
+groups alone, since outside the release bars a whole top run also takes the
+kit's extra DRC decks (over four hours).
 
 Open and weak:
 - The release 1.1 run (`make signoff` in a fresh clone) and `make
-  drc-extra` on its top GDS are still to be made. Sign-off's DRC verdict
-  and goals check at the top are still to be seen on the release 1.1 flow.
+  drc-extra` on its top GDS are still to be made.
 - The lane's clock skew is 0.495 ns (sign-off), over the 0.35 ns share
   that was derived for release 1.0's tree, and the flat `clk_core` skew
   leaves 35 ps to its 0.6 ns limit. The lane's skew grew from 0.290 ns at
