@@ -103,6 +103,33 @@ if {$clock_leaves eq "builder"} {
   }
   set leaf_nets [group_clock_leaves $register_nets $leaf_masters 8 $leaf_wide_span $leaf_wide_cell]
   puts "clock leaves: [llength $leaf_nets] leaves"
+
+  # The ring's port root is taken out, and its leaves hang on the clk_ring
+  # net, where the builder balances them as sinks like the ring's other
+  # leaves. The builder takes a root as one sink and does not see the levels
+  # below it: the root, at the centre of 18 registers along 600 um of the
+  # south edge, drove its 3 leaves over 594 um, and the builder put two more
+  # levels above it, so that the ring's output registers came 0.33 ns after
+  # the clock's mean arrival in the routed lane of release 1.1's run, and
+  # 0.21 to 0.27 ns after it in a tree trial that only kept the builder off
+  # the root's net (ring1). With the root out they came within 0.05 ns of it
+  # (ring3). The clk_core roots stay: taking out the south one as well
+  # (ring2) widened the clk_core port window from 0.120 to 0.142 ns.
+  foreach name $port_root_nets {
+    if {![string match *clk_ring_* $name]} continue
+    set root_net [$block findNet $name]
+    set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root_inst [[$root_net getFirstOutput] getInst]
+    set parent_net [[$root_inst findITerm A] getNet]
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $parent_net
+    }
+    odb::dbInst_destroy $root_inst
+    odb::dbNet_destroy $root_net
+    set port_root_nets [lsearch -all -inline -not -exact $port_root_nets $name]
+    puts "port root of $name taken out: its [llength $root_loads] leaves hang on [$parent_net getName]"
+  }
   detailed_placement
 
   # Nets for the builder: the clock ports' nets, the port roots' nets and each

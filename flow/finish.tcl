@@ -47,8 +47,11 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report [open $out/reports/6_final_figures.txt w]
 puts $report [clock_report slow [port_registers]]
 puts $report [clock_report fast [port_registers]]
+# The mean arrival here counts the SDC's driving cell on the clock pin; the
+# published latency, without it, is written with the lane's views
+# (flow/views.tcl, views/hcu_lane_latency.txt).
 if {$level eq "hcu_lane"} {
-  puts $report [format "clk_core  slow  published latency %.3f ns" [mean_clock_arrival clk_core slow]]
+  puts $report [format "clk_core  slow  mean arrival %.3f ns with the SDC's driver on the pin" [mean_clock_arrival clk_core slow]]
 }
 puts $report [hold_buffer_share]
 puts $report [format "cells %.0f um2 in a core of %.0f um2, utilization %.1f%%" $cells $core_area [expr {100.0 * $cells / $core_area}]]

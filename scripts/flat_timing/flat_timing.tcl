@@ -307,7 +307,7 @@ if {$failed} {
   finish
 }
 
-# Lane port registers, by the flow's rule on the lane's database
+# Lane port registers, by the specification's rule on the lane's database
 if {[dict exists $inputs hcu_lane]} {
   set database [dict get $inputs hcu_lane database]
   if {[dict get $inputs hcu_lane kind] eq "final"} {

@@ -5,15 +5,17 @@ source flow/scripts/load.tcl
 file mkdir $views
 
 # Port registers
-# They are named by the flow's own rule, on the lane's database.
+# They are named by the specification's rule, the first and last flops on
+# each path from or to a lane port, on the lane's database
+# (scripts/flat_timing/port_registers.tcl).
 if {$level eq "hcu_lane"} {
-  source flow/scripts/port_registers.tcl
-  set registers [lsort [lmap inst [port_registers] {$inst getName}]]
+  source scripts/flat_timing/port_registers.tcl
+  set registers [lsort [lmap inst [spec_port_registers] {$inst getName}]]
   if {![llength $registers]} {
     error "no port registers found in $out/$stage_input"
   }
   set names [open $views/port_registers.txt w]
-  puts $names "# Port registers of $out/$stage_input, by flow/scripts/port_registers.tcl"
+  puts $names "# Port registers of $out/$stage_input, by scripts/flat_timing/port_registers.tcl"
   puts $names [join $registers \n]
   close $names
   puts "[llength $registers] port registers"
