@@ -7,7 +7,8 @@ reading the plan against the requirements. Each row gives the failing case,
 its severity, the fix that the plan or the design now carries, and the test
 or run that covers it. Rows R1 to R11 are from the first review, S1 to S5
 from the second, Q1 to Q3 from the review of the queue's change to
-serial filing, and R12 to R15 from the review of release 1.1's plan. The results in the last column are those of each level's
+serial filing, and R12 to R15 from the review of release 1.1's plan, and F1 and F2 from
+probes of the databases of run release_1_1. The results in the last column are those of each level's
 last whole sign-off run, and of the flat timing on the routed levels. For
 the lane that is run lane_signoff, SIGNOFF PASS on the RTL frozen at commit
 c29eda7. For the top it is run top_backend, built on the earlier lane of run
@@ -229,8 +230,9 @@ that rebuild replaces them.
        clock net within the fanout limit of 8 in tree_t3 to tree_t5
        (``runs/lane_tree_trials.rst``). On the routed lane of build b15
        (``runs/release_1_1_builds.rst``) sign-off's electrical check passes
-       (fanout 8, antenna diodes aside) and its clocks check passes. The
-       release 1.1 run is still to be made
+       (fanout 8, antenna diodes aside) and its clocks check passes; the
+       same in the release run, release_1_1, which rebuilt that lane byte
+       for byte (``runs/release_1_1.rst``)
    * - R13
      - Release 1.0 already clustered at 8 sinks within 100 um and still
        built 1,020 leaves of 5.0 sinks, so smaller cells alone would leave
@@ -244,7 +246,7 @@ that rebuild replaces them.
        tree_t10, 24,529 um2 with the balance by subtrees (trial lane_s1).
        On the routed lane of build b15, with the wide leaves on
        ``sg13g2_buf_8``: 25,238 um2 at 6_final, under the bound
-       (``runs/release_1_1_builds.rst``)
+       (``runs/release_1_1_builds.rst``), and the same in run release_1_1
    * - R14
      - The lane's port-register window is 0.208 ns against its 0.22 ns
        share. A leaf of 4 registers beside leaves of 8 moves its registers
@@ -255,8 +257,10 @@ that rebuild replaces them.
        gives them equal sizes (7 or 8 registers).
      - window at the tree stage 0.144 ns (tree_t3) and 0.095 ns (tree_t5)
        against 0.242 ns for release 1.0 at the same stage. Routed window
-       0.154 ns on the lane of build b15 (flow's final report); the flat
-       port-register spread is in runs/release_1_1_builds.rst
+       0.154 ns on the lane of build b15 (flow's final report); in run
+       release_1_1 the same, with sign-off's ``clk_core`` port skew 0.118 ns
+       against 0.3 ns and the flat port-register spread 0.223 ns against
+       0.3 ns (``runs/release_1_1.rst``)
    * - R15
      - The plan's outline figures for 655,000 um2 of lane cells were wrong:
        the outline rule gives 221 rows and a die of 1,286.88 x 858.06 um,
@@ -266,5 +270,37 @@ that rebuild replaces them.
        follows from the lane's bound of 1.14 mm2 (a top near 15.41 mm2).
      - lane die 1,292.64 x 861.84 um (222 rows, growth factor 1.13) and top
        die 5,491.20 x 2,745.60 um in builds b15 and t15
-       (``runs/release_1_1_builds.rst``). The release 1.1 run is still to
-       be made
+       (``runs/release_1_1_builds.rst``); sign-off's goals check passes on
+       both in run release_1_1 (lane 1,114,049 um2, top 15,076,639 um2)
+   * - F1
+     - The flat check of the arrival spread at the lanes' port registers
+       judged the flops that the flow hangs on its port roots, those wired
+       to a port through buffers only (349 a lane). The specification names
+       the first and last flops on each port path (413 a lane): the ring
+       node's 47 input registers, behind its packet decode, were left out.
+       Run release_1_1 passed the check with ``clk_ring`` at 0.0791 ns,
+       where its port registers spread 0.3948 ns against 0.3 ns.
+     - high
+     - The check takes the specification's rule
+       (``scripts/flat_timing/port_registers.tcl``). The lane's tree takes
+       the ring's port root out, so that the builder balances the ring's
+       port leaves with its other leaves (``flow/cts.tcl``, 0cffd12).
+     - ``make flat-timing``: FAIL on the databases of run release_1_1
+       (0.3948 ns), PASS on release 1.0's (``clk_core`` 0.2983 ns,
+       ``clk_ring`` 0.1497 ns); builds b16 and t16: PASS (``clk_ring`` 0.1099 ns,
+       ``clk_core`` 0.2034 ns)
+       (``runs/release_1_1.rst``)
+   * - F2
+     - Each gated root of the lane's tree stands at the mean of its leaves,
+       up to 108 um from its ``sg13g2_slgcp_1`` gate, so the weak gate
+       drives a long net. In run release_1_1 one such net was routed 1.64
+       times its half-perimeter, its gate and gated root were 0.2 ns slower
+       than at the tree stage, and the lane's skew was 0.495 ns (0.290 ns at
+       the tree stage), which left the flat ``clk_core`` skew 35 ps under
+       its 0.6 ns limit.
+     - medium
+     - None yet. Placing the gated root at the gate's pin, and reporting
+       the lane's skew on the route stage's extraction, would address it.
+     - probe of the routed lane (``runs/release_1_1.rst``, Lane clock skew);
+       in build b16 the same net routed at its half-perimeter (108.0 um) and
+       the lane's skew was 0.337 ns, so the figure depends on the route

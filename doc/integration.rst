@@ -31,8 +31,13 @@ Release 1.1 is not yet released; everything in these notes below this
 section is release 1.0's. The release 1.1 flow makes both levels smaller
 at the same RTL and ports, so the chip should plan for the figures below,
 from the full builds b15 (lane) and t15 (top) of that flow and ``make
-flat-timing`` on them (Dinant-HCU specification, Release 1.1). The release
-run of release 1.1 will restate them.
+flat-timing`` on them (Dinant-HCU specification, Release 1.1). A first
+release run (run release_1_1) rebuilt those databases byte for byte but is
+not a release: the ring's output registers were late in the lane. The flow
+that fixes it (builds b16 and t16) keeps the outline, pins and origins
+below and changes the lane's published ``clk_ring`` latency to 0.686 ns
+and the flat clock arrivals (run release_1_1's record, builds b16 and
+t16). The next release run will restate every figure.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +47,7 @@ run of release 1.1 will restate them.
      - Release 1.1 flow (builds b15, t15)
    * - die of ``dinant_hcu``
      - 5,763.36 x 2,881.68 um
-     - 5,491.20 x 2,745.60 um (15,076,735 um2)
+     - 5,491.20 x 2,745.60 um (15,076,639 um2)
    * - core
      - 5,743.20 x 2,857.68 um
      - 5,471.04 x 2,721.60 um, from (10.08, 11.34) um

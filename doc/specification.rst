@@ -98,8 +98,12 @@ output beats that carry them leave from there, and the fifth beat leaves
 from the tail once the criterion has given the new level.
 
 Every lane port is registered inside the lane, so that the port registers
-are the first and last flops on each path. The port registers are ungated
-and sit on a clock sub-tree of their own. Every register group that loads on
+are the first and last flops on each path. The port registers are ungated.
+Those wired to a port through buffers only sit on clock subtrees of their
+own (Lane tree); the ring node's input registers (packet position, address
+and write data), which its packet decode feeds, sit on the ring's ordinary
+leaves. ``make flat-timing`` judges the arrival spread on all of them
+(``scripts/flat_timing/port_registers.tcl``, 413 a lane). Every register group that loads on
 a valid or a schedule cycle (contexts, staging set, tails, operand and
 held-result registers, criterion stores) sits behind a clock gate built on
 ``sg13g2_slgcp_1``. The lane has 66 of them.
@@ -787,7 +791,7 @@ on the same netlist.
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Release 1.1 flow (build b15)
+     - Run release_1_1
    * - die
      - 1,360.80 x 907.20 um (1,234,518 um2)
      - 1,292.64 x 861.84 um (1,114,049 um2)
@@ -803,13 +807,16 @@ on the same netlist.
    * - standard cells after routing
      - 739,940 um2, 62.4% of the core
      - 653,013 um2, 61.2% of the core
-   * - hold buffers
+   * - hold buffers, flow report (cells named hold)
      - 0.52% of standard-cell area
      - 0.45% of standard-cell area
+   * - hold cells, ``make hold-share-lane`` (named hold and every delay cell)
+     - 0.52%
+     - 0.65% (268 delay cells, 180 of them named hold)
 
-The routed area of build b15 is 0.9% below the 658,944 um2 that the outline
-assumed. Its figures are the flow's final report; the release run of
-release 1.1 gives the signed-off ones.
+The routed area of build b15, which the release run rebuilt byte for byte,
+is 0.9% below the 658,944 um2 that the outline assumed. Sign-off measured
+653,013 um2 of cells and a die of 1,114,049 um2 in run release_1_1.
 
 Lane pins and grid
 ~~~~~~~~~~~~~~~~~~
@@ -911,8 +918,9 @@ bank channel, where the queue keeps its bank registers. The channel between
 lanes 1 and 2 lies on the die centre and carries the issue path.
 
 Release 1.1 keeps the rule, and the top follows the smaller lane of the
-release 1.1 flow. The figures below are from build t15, the top built by
-make on the lane of build b15 (runs/release_1_1_builds.rst); the regions,
+release 1.1 flow. The figures below are from run release_1_1, which rebuilt
+build t15, the top on the lane of build b15 (runs/release_1_1_builds.rst),
+byte for byte; the regions,
 banks, pins, channels and trunk are found by query as before.
 
 .. list-table::
@@ -920,7 +928,7 @@ banks, pins, channels and trunk are found by query as before.
 
    * - Figure
      - Derivation
-     - Release 1.1 flow (build t15)
+     - Run release_1_1
    * - die width
      - 4 x 1,292.64 + 3 x 40.32 + 2 x 99.6, on the site grid
      - 5,491.20 um
@@ -932,7 +940,7 @@ banks, pins, channels and trunk are found by query as before.
      - 5,471.04 x 2,721.60 um (14,889,982 um2)
    * - die area
      - against the release 1.1 goal of 15,500,000 um2
-     - 15,076,735 um2, 2.7% below the goal (release 1.0: 16,608,159 um2)
+     - 15,076,639 um2, 2.7% below the goal (release 1.0: 16,608,159 um2)
    * - lane channels
      - the specification's limit is 50 um
      - 40.32 um
@@ -1080,9 +1088,16 @@ um2, 10.9% of the lane's cells. In release 1.1:
   alone, 9 wide leaves gave clock slews of up to 229 ps at the typical
   corner against sign-off's 150 ps (build b13);
 * a gated net of up to 8 leaves gets a single ``sg13g2_buf_8`` after its
-  gate; the larger gated nets, the clock ports' nets and the port roots' nets
-  get the builder's levels above the leaves, on ``sg13g2_buf_2`` and
-  ``sg13g2_buf_16``, at most 8 loads a buffer;
+  gate; the larger gated nets, the clock ports' nets and the ``clk_core``
+  port roots' nets get the builder's levels above the leaves, on
+  ``sg13g2_buf_2`` and ``sg13g2_buf_16``, at most 8 loads a buffer;
+* the ring's port root is taken out once its 18 registers are in 3 leaves,
+  and the leaves hang on the ``clk_ring`` net, where the builder balances
+  them with the ring's other leaves (since 0cffd12). The builder takes a
+  root as one sink and does not see the levels below it: with the root, the
+  ring's output registers came 0.33 ns after the ring's mean arrival in the
+  routed lane of run release_1_1, and the flat port-register spread of
+  ``clk_ring`` was 0.3948 ns against 0.3 ns (runs/release_1_1.rst);
 * the balance carries the gaps of the early leaves up the tree and puts one
   delay cell in front of the highest cell that a whole early subtree
   shares (``balance_subtrees``); leaf by leaf, the same gaps took 645 cells in
@@ -1090,23 +1105,25 @@ um2, 10.9% of the lane's cells. In release 1.1:
 
 The trials that decided these settings, the failed ones too, are in
 runs/lane_tree_trials.rst, and the full builds in
-runs/release_1_1_builds.rst. On the lane of build b15:
+runs/release_1_1_builds.rst. The release run, release_1_1, rebuilt the lane of
+build b15 byte for byte (runs/release_1_1.rst). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Release 1.1 flow (build b15)
+     - Run release_1_1
    * - clock-tree cells (buffers, gates, delay cells, dummy loads)
      - 79,830 um2, 1,876 cells
      - 25,238 um2, 1,174 cells (bound 30,000 um2)
    * - clk_core mean arrival, skew (sign-off, slow corner)
      - 2.124 ns, 0.257 ns
      - 1.946 ns, 0.495 ns
-   * - port skew, clock slew (sign-off)
-     - 0.165 ns, 83.9 ps
-     - 0.329 ns, 128.4 ps
+   * - port skew of clk_core and clk_ring, slow corner; clock slew, typical
+       corner (sign-off)
+     - 0.165 ns, 0.020 ns; 83.9 ps
+     - 0.118 ns, 0.329 ns; 128.4 ps (limits 0.3 ns, 0.8 ns; 150 ps)
    * - clk_core port-register window (flow, slow corner)
      - 0.208 ns
      - 0.154 ns
@@ -1117,17 +1134,31 @@ runs/release_1_1_builds.rst. On the lane of build b15:
      - 31.56 mW
      - 26.16 mW
 
-The sign-off figures of build b15 are from ``signoff run`` in a folder of its
-own, which passed every check but the record, whose figures it was not yet
-written with (runs/release_1_1_builds.rst).
+The skew grew from 0.290 ns at the tree stage to 0.495 ns after routing,
+over the 0.35 ns share that was derived for release 1.0's tree (Budgets). A
+probe of the routed lane traced most of the growth to one net: the clock
+gate output of a record-buffer word (``g_context[2].g_word[2]``), which the
+router took over 175.8 um for a half-perimeter of 108 um. Its extracted
+wire load is twice the estimate, the weak ``sg13g2_slgcp_1`` gate's output
+slew 0.345 ns, and the gate and the word's gated root are 0.2 ns slower
+than at the tree stage, so the word's 64 registers are the lane's latest by
+0.167 ns. The tree is sensitive to it because each gated root stands at the
+mean of its leaves, up to 108 um from its gate. Placing the gated root at
+the gate's pin, and reporting the skew on the route stage's extraction,
+would address it; neither is in the flow yet (runs/release_1_1.rst, Lane
+clock skew). In build b16, with the ring's port root taken out and the tree
+otherwise the same, that net routed at its half-perimeter (108.0 um) and
+sign-off gave a skew of 0.337 ns, a ``clk_ring`` port skew of 0.046 ns and
+a ``clk_core`` port skew of 0.120 ns.
 
 The lane publishes one clock latency, the mean ``clk_core`` arrival at its
 registers at the slow corner, with ``flow/views.tcl`` and beside its timing
 views (``hcu_lane_latency.txt``). It is measured on the routed database
 without the SDC's driving cell on the clock pin, because in the top the pin
 is driven by the trunk. The sign-off command measures the same mean with the
-SDC's ``sg13g2_buf_2`` on the pin, which accounts for the 0.536 ns between
-the two figures below.
+SDC's ``sg13g2_buf_2`` on the pin, which accounts for the 0.268 ns between
+the two figures of the table above (1.946 ns against the published 1.678
+ns; 0.431 ns in release 1.0).
 
 Top trunk and branches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1170,7 +1201,8 @@ below the ``clk_core`` trunk to a tap midway between the ring clock pins of
 lanes 1 and 2 (x = 2,307.6 um), with equal branches to the four lanes' ring
 clock pins and a branch for the top ring node's registers, which is delayed
 to the lanes' ring registers (the lane pin arrival plus the lane's
-published ``clk_ring`` latency, 0.681 ns). With the builder's own tree the
+published ``clk_ring`` latency, 0.607 ns in run release_1_1 and 0.660 ns
+in run release_1_0). With the builder's own tree the
 ring pins were 0.165 ns apart and the top's ring registers 0.70 ns after
 the lanes' (run top_signoff).
 
@@ -1199,14 +1231,14 @@ lane branches and the branch delays are as above. The router keeps 0.30 of
 Metal3 back at the top in place of the placer's 0.50: with 0.50, global
 routes across the bank channel went round the lower bank row, the channel's
 registers were clocked 0.6 ns after the band's at the fast corner, and the
-route stage's hold repair met 563 failing endpoints. On the top of build t15:
+route stage's hold repair met 563 failing endpoints. In run release_1_1:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Release 1.1 flow (build t15)
+     - Run release_1_1
    * - clock-tree cells at 6_final
      - 57,879 um2
      - 26,512 um2, 1,218 cells
@@ -1215,7 +1247,7 @@ route stage's hold repair met 563 failing endpoints. On the top of build t15:
      - 741
    * - clk_core mean arrival, skew of the top's registers, slow corner
      - 3.710 ns, 0.258 ns (sign-off)
-     - 3.641 ns, 0.389 ns (flow's final report)
+     - 3.641 ns, 0.389 ns (sign-off)
    * - lane flops that the top balanced to at the tree stage
      - pins plus 1.693 ns
      - pins plus 1.678 ns (3.926 ns)
@@ -1229,14 +1261,15 @@ route stage's hold repair met 563 failing endpoints. On the top of build t15:
      - +0.1278, +0.0518 ns
      - +0.1119, +0.0515 ns
 
-The flat figures of build t15 are from ``make flat-timing`` on builds b15
-and t15 (FLAT TIMING PASS). The flat ``clk_core`` skew, 0.565 ns against the
-limit of 0.6 ns, is set inside the lane: its earliest registers are the
+The flat figures are from ``make flat-timing`` in run release_1_1 (FLAT
+TIMING PASS, the same table as on builds b15 and t15). The flat
+``clk_core`` skew, 0.565 ns against the limit of 0.6 ns, is set inside the lane: its earliest registers are the
 criterion's ``u_root_den`` exponent registers at 3.452 ns and its latest the
 record buffer's context words at 4.017 ns. The lane's skew, 0.495 ns in
 sign-off, is over its 0.35 ns share of the table below, which was derived
 for release 1.0's tree; the limit across both levels holds with 35 ps to
-spare.
+spare. Lane tree, above, gives the cause that a probe of the routed lane
+found.
 
 Every bank read-data output drives a buffer beside its pin first, in the
 bank channel that the pins face, and the stub between them is kept from
@@ -1288,64 +1321,66 @@ corner except the clock slew.
      - Run
    * - lane insertion delay, flow report, with ``sg13g2_buf_2`` on the pin
      - 2.7 ns
-     - 2.408 ns
-     - release_1_0
+     - 2.408 ns (release 1.0: 2.408 ns)
+     - release_1_1
    * - lane mean arrival, sign-off, with ``sg13g2_buf_2`` on the pin
      -
-     - 2.124 ns
-     - release_1_0
+     - 1.946 ns (2.124 ns)
+     - release_1_1
    * - published lane latency, from the routed lane's database
      -
-     - 1.693 ns ``clk_core``, 0.660 ns ``clk_ring``
-     - release_1_0
+     - 1.678 ns ``clk_core``, 0.607 ns ``clk_ring`` (1.693 ns, 0.660 ns)
+     - release_1_1
    * - lane skew, sign-off
      - 0.35 ns
-     - 0.257 ns
-     - release_1_0
-   * - lane port skew, sign-off (farthest port register from the mean)
+     - 0.495 ns, over the share (0.257 ns)
+     - release_1_1
+   * - lane ``clk_core`` port skew, sign-off (farthest port register from the mean)
      - 0.3 ns in sign-off
-     - 0.165 ns
-     - release_1_0
+     - 0.118 ns (0.165 ns)
+     - release_1_1
    * - lane port-register window, flow report (earliest to latest)
      - 0.22 ns
-     - 0.208 ns
-     - release_1_0
+     - 0.154 ns (0.208 ns)
+     - release_1_1
    * - lane clock slew, sign-off, typical corner
      - 150 ps
-     - 84 ps
-     - release_1_0
+     - 128 ps (84 ps)
+     - release_1_1
    * - ``clk_core`` at the lane pins, flat
      - 2.3 ns
-     - 1.970 to 2.004 ns
-     - release_1_0
+     - 1.895 to 1.932 ns (1.970 to 2.004 ns)
+     - release_1_1
    * - ``clk_core`` spread between lane pins, flat
      - 0.08 ns
-     - 0.019 ns
-     - release_1_0
+     - 0.037 ns (0.019 ns)
+     - release_1_1
    * - ``clk_ring`` spread between lane pins, flat
      - 0.08 ns
-     - 0.062 ns
-     - release_1_0
+     - 0.018 ns (0.062 ns)
+     - release_1_1
    * - insertion delay across both levels, flat
      - 5.1 ns
-     - 4.135 ns
-     - release_1_0
+     - 4.218 ns (4.135 ns)
+     - release_1_1
    * - ``clk_core`` skew across both levels, flat
      - 0.6 ns
-     - 0.345 ns
-     - release_1_0
+     - 0.565 ns (0.345 ns)
+     - release_1_1
    * - ``clk_ring`` skew across both levels, flat
      - 0.6 ns
-     - 0.151 ns
-     - release_1_0
+     - 0.395 ns (0.151 ns)
+     - release_1_1
    * - arrival spread at the four lanes' port registers, flat
      - 0.3 ns
-     - 0.265 ns
-     - release_1_0
+     - 0.223 ns (0.265 ns)
+     - release_1_1
+
+Figures in brackets are release 1.0's (run release_1_0).
 
 The lane's insertion delay counts the SDC's driver on the clock pin, which
-adds 0.431 ns to the mean arrival (2.124 ns against the published 1.693
-ns), while in the top the trunk drives the pin. In run top_regions the lane
+adds 0.268 ns to the mean arrival (1.946 ns against the published 1.678
+ns; 0.431 ns in release 1.0), while in the top the trunk drives the pin. In run top_regions the lane
 registers arrived about 1.5 to 1.8 ns after their lane pin in flat timing,
 close to the 1.711 ns that the top then balanced to. ``make
 flat-timing`` scales each level's extraction by sign-off's capacitance
@@ -1970,10 +2005,10 @@ clock-tree database.
    * - Goal
      - Bound
      - Release 1.0
-     - Release 1.1 flow (builds b15, t15)
+     - Run release_1_1
    * - lane standard cells after routing (cell_area_um2)
      - 670,000 um2 at most
-     - 739,940 um2
+     - 739,827 um2 (739,940 in its record)
      - 653,013 um2
    * - lane clock-tree cells, gates included
      - 30,000 um2 at most
@@ -1990,11 +2025,22 @@ clock-tree database.
    * - top die, 2:1
      - 15,500,000 um2 at most
      - 16,608,159 um2
-     - 15,076,735 um2
+     - 15,076,639 um2
 
-The release 1.1 figures are from full builds of the release 1.1 flow and
-``signoff run`` on them in folders of their own (runs/release_1_1_builds.rst),
-not from a release run, which is still to be made.
+The release 1.1 figures are from its first release run, release_1_1:
+``make signoff`` in a fresh clone of commit 84f313b, which gave SIGNOFF PASS
+at the release bars at both levels, with sign-off's goals check passing 6
+of 6 in the lane and 4 of 4 at the top (runs/release_1_1.rst). That run
+rebuilt byte for byte the databases of builds b15 and t15
+(runs/release_1_1_builds.rst). It misses one target of release 1.0, the
+flat arrival spread at the lanes' ``clk_ring`` port registers (0.3948 ns
+against 0.3 ns), once the flat check judges the port registers that Lane
+names; the check had judged the flow's narrower set. The ring's port root
+is taken out since 0cffd12 (Lane tree), and the release run is to be made
+again. On that flow, builds b16 and t16 meet every goal (lane cells 653,008
+um2, lane clock tree 25,204 um2, lane power 26.16 mW, the same dies), pass
+sign-off at the release bars at both levels, and pass flat timing with a
+``clk_ring`` port-register spread of 0.1099 ns (runs/release_1_1.rst).
 
 The means, each with its record:
 
@@ -2026,7 +2072,7 @@ The means, each with its record:
          the banks below the band
 
 The pictures show the routed lane of build b15 and the routed top of build
-t15 by unit, drawn from their final DEF by ``flow/scripts/layout_picture.py``
-(``make lane-picture top-picture``), with fillers and the power grid left out.
+t15 by unit (the release run drew the same pictures), drawn from their
+final DEF by ``flow/scripts/layout_picture.py`` (``make lane-picture top-picture``), with fillers and the power grid left out.
 ``images/hcu_lane_density_1_1.png`` is the lane's density picture of the
 same build (``make lane-density``).

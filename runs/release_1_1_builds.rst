@@ -58,11 +58,21 @@ Builds
      - dinant_hcu
      - the top on b15, router's Metal3 adjustment 0.30
      - to GDS, pictures and hand-off (below)
+   * - b16
+     - 0cffd12
+     - hcu_lane
+     - the ring's port root taken out
+     - to GDS and views; SIGNOFF PASS at the release bars (runs/release_1_1.rst)
+   * - t16
+     - 0cffd12
+     - dinant_hcu
+     - the top on b16
+     - to GDS and hand-off; SIGNOFF PASS at the release bars (runs/release_1_1.rst)
 
 Build b13
 ---------
 
-The lane on its new outline, 1,292.64 x 861.84 um (1,114,048 um2), with
+The lane on its new outline, 1,292.64 x 861.84 um (1,114,049 um2), with
 grouped ties, tree_t10 and the balance by subtrees. Route 22 minutes, two
 ECO rounds (2 cells added in the first, none in the second).
 
@@ -278,7 +288,7 @@ Against release 1.0
      - ties 741 in place of 3,981; clock tree 26,512 um2 in place of 57,879
    * - top die
      - 16,608,159 um2
-     - 15,076,735 um2
+     - 15,076,639 um2
      - the lane row 272 um shorter
    * - top power
      - 145.92 mW

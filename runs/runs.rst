@@ -288,3 +288,26 @@ beside this file give the causes and fixes.
      - none
      - main decks pass at both levels, LVS match; SIGNOFF PASS at the release bars at both levels in folders of their own; extra decks not run
      - lane 61.2%, top 41.4%
+   * - release_1_1
+     - both
+     - 84f313b
+     - GDS; SIGNOFF PASS at the release bars at both levels, goals included;
+       flat clk_ring port-register spread 0.3948 ns on the specification's
+       port registers, over 0.3 ns (checked after the run), so not a release
+     - lane +0.111941 ns; top +0.433496 ns; flat +0.1119 ns
+     - 0
+     - lane +0.051503 ns; top +0.052423 ns; flat +0.0515 ns
+     - none
+     - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 855 s); top extra decks in make drc-extra, see runs/release_1_1.rst; LVS match
+     - lane 61.2%, top 41.4%
+   * - release_1_1, builds b16 and t16
+     - both
+     - 0cffd12
+     - GDS; SIGNOFF PASS at the release bars at both levels in folders of
+       their own; flat timing (specification's port registers) and own checks pass
+     - lane +0.036198 ns; top +0.468139 ns; flat +0.0362 ns
+     - 0
+     - lane +0.053296 ns; top +0.042847 ns; flat +0.0428 ns
+     - none
+     - main decks pass at both levels, LVS match; extra decks not run
+     - lane 61.2%, top 41.4%

@@ -1,4 +1,4 @@
-# Lane port registers by the specification's rule (Lane structure): the first
+# Lane port registers by the specification's rule (section Lane): the first
 # and last flops on each path from or to a lane port, through any
 # combinational logic. Besides the flops that the flow's rule finds (wired to
 # a port through buffers only, flow/scripts/port_registers.tcl), this finds
