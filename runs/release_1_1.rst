@@ -214,11 +214,16 @@ The release bars leave the kit's extra DRC rules out at levels of over
                PASS drc 3 of 3 items passed, 855 s: ran 862 KLayout rules,
                0 violations; note: density was not checked
    dinant_hcu  make drc-extra THREADS=6 in the release clone, build folder of the run,
-               started 23:31:49 on the release GDS (sha256 e08dfafb...a9e before);
-               at 02:31 the next day the decks extra1, extra2, extra3, extra5,
-               front, back and wells had ended with empty report databases (0
-               items each), and extra0 and extra4 (latch-up) were still running.
-               This is not sign-off's DRC verdict, which the run gives at its end
+               started 23:31:49: signoff run signoff/dinant_hcu.toml --only drc -j 6,
+               own --out, on the release GDS (sha256 e08dfafb...a9e before and
+               after, sha256sum --check OK)
+               PASS drc 3 of 3 items passed, 12,067 s: ran 862 KLayout rules,
+               0 violations; notes: the banks the kit's black boxes, density was
+               not checked
+               make drc-extra ended at 02:53 with exit status 0, 3 h 21 min in all
+
+The extra decks' last two, extra0 and the latch-up deck extra4, ended at
+02:52; every deck's report database holds no item.
 
 Neither level's run checked the kit's density rules ("density was not
 checked"), which apply after metal fill. The block carries no metal fill,

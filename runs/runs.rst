@@ -298,7 +298,7 @@ beside this file give the causes and fixes.
      - 0
      - lane +0.051503 ns; top +0.052423 ns; flat +0.0515 ns
      - none
-     - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 855 s); top extra decks in make drc-extra, see runs/release_1_1.rst; LVS match
+     - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 855 s); top extra decks pass on the same GDS (make drc-extra, 3 h 21 min); LVS match
      - lane 61.2%, top 41.4%
    * - release_1_1, builds b16 and t16
      - both

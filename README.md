@@ -49,7 +49,7 @@ at 84f313b, not released) and release_1_0 (`runs/release_1_0.rst`, release
 | Top electrical | limits | 19 of 19 items | 19 of 19 | sign-off electrical |
 | Top die area | 16,900,000 um2 (goal 15,500,000) | 15,076,639 um2 (5,491.20 x 2,745.60 um) | 16,608,159 um2 (5,763.36 x 2,881.68 um) | sign-off placement, goals |
 | Top IR drop | 1.5% | 0.059% (0.707 mV) | 0.074% (0.893 mV) | sign-off ir |
-| Top DRC, LVS | clean | 0 violations on the main decks; extra decks: see Release 1.1; LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
+| Top DRC, LVS | clean | 0 violations on the main and extra decks (`make drc-extra` on the same GDS, 3 h 21 min); LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
 | Flat setup, hold | 0 ns | +0.1119 ns, +0.0515 ns | +0.1278 ns, +0.0518 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.218 ns, 0.565 ns | 4.135 ns, 0.345 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.840 ns, 0.395 ns | 2.658 ns, 0.151 ns | `make flat-timing` |
@@ -148,9 +148,10 @@ report, a review or a failing test, named in its commit.
   clock wires: on the extraction the ECO found the branches 0.06 to 0.35 ns
   early and delayed them again. The ECO's balance on the extraction is the
   last word (run clean_build, build 4).
-- `make drc-extra` takes 3 h 31 min on the top (run release_1_0), most of
-  it in the kit's latch-up deck (3 h 25 min), which runs on one thread, so
-  it runs outside `make signoff` and CI.
+- `make drc-extra` takes 3 h 31 min on the top (run release_1_0; 3 h 21
+  min on run release_1_1's GDS at six threads), most of it in the kit's
+  latch-up deck, which runs on one thread, so it runs outside `make
+  signoff` and CI.
 - Neither level is checked against the kit's density rules, which apply
   after metal fill. The block carries no metal fill, so both are left to
   the chip.
@@ -208,7 +209,7 @@ byte for byte the databases of builds b15 and t15, from which
 | Level | Verdict | DRC decks |
 |---|---|---|
 | `hcu_lane` | SIGNOFF PASS, 29 checks, goals 6 of 6 | main decks in the run; extra decks pass on the same GDS in a run of their own (862 rules, 0 violations, 855 s) |
-| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4 | main decks in the run (590 rules, 0 violations); extra decks running on the same GDS in `make drc-extra` (`runs/release_1_1.rst`) |
+| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4 | main decks in the run (590 rules, 0 violations); extra decks pass on the same GDS in `make drc-extra` (862 rules, 0 violations, 3 h 21 min) |
 | flat, own checks | FLAT TIMING PASS and every own check passing, as the checks stood in the run | not applicable |
 
 After the run, probes of its databases found that the flat check of the
