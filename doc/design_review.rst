@@ -7,8 +7,10 @@ reading the plan against the requirements. Each row gives the failing case,
 its severity, the fix that the plan or the design now carries, and the test
 or run that covers it. Rows R1 to R11 are from the first review, S1 to S5
 from the second, Q1 to Q3 from the review of the queue's change to
-serial filing, and R12 to R15 from the review of release 1.1's plan, and F1 and F2 from
-probes of the databases of run release_1_1. The results in the last column are those of each level's
+serial filing, R12 to R15 from the review of release 1.1's plan, F1 and F2
+from probes of the databases of run release_1_1, and F3 from a probe of
+build t16, whose databases the release run of release 1.1, release_1_1b,
+rebuilt byte for byte. The results in the last column are those of each level's
 last whole sign-off run, and of the flat timing on the routed levels. For
 the lane that is run lane_signoff, SIGNOFF PASS on the RTL frozen at commit
 c29eda7. For the top it is run top_backend, built on the earlier lane of run
@@ -231,8 +233,10 @@ that rebuild replaces them.
        (``runs/lane_tree_trials.rst``). On the routed lane of build b15
        (``runs/release_1_1_builds.rst``) sign-off's electrical check passes
        (fanout 8, antenna diodes aside) and its clocks check passes; the
-       same in the release run, release_1_1, which rebuilt that lane byte
-       for byte (``runs/release_1_1.rst``)
+       same in the first release run, release_1_1, which rebuilt that lane
+       byte for byte (``runs/release_1_1_first_run.rst``), and in release
+       1.1's release run, release_1_1b, on the lane of build b16
+       (``runs/release_1_1.rst``)
    * - R13
      - Release 1.0 already clustered at 8 sinks within 100 um and still
        built 1,020 leaves of 5.0 sinks, so smaller cells alone would leave
@@ -246,7 +250,8 @@ that rebuild replaces them.
        tree_t10, 24,529 um2 with the balance by subtrees (trial lane_s1).
        On the routed lane of build b15, with the wide leaves on
        ``sg13g2_buf_8``: 25,238 um2 at 6_final, under the bound
-       (``runs/release_1_1_builds.rst``), and the same in run release_1_1
+       (``runs/release_1_1_builds.rst``), and the same in run release_1_1;
+       25,204 um2 in 1,170 cells in run release_1_1b
    * - R14
      - The lane's port-register window is 0.208 ns against its 0.22 ns
        share. A leaf of 4 registers beside leaves of 8 moves its registers
@@ -260,7 +265,10 @@ that rebuild replaces them.
        0.154 ns on the lane of build b15 (flow's final report); in run
        release_1_1 the same, with sign-off's ``clk_core`` port skew 0.118 ns
        against 0.3 ns and the flat port-register spread 0.223 ns against
-       0.3 ns (``runs/release_1_1.rst``)
+       0.3 ns (``runs/release_1_1_first_run.rst``). In run release_1_1b:
+       routed window 0.152 ns, sign-off port skew 0.120 ns, flat spread
+       0.2034 ns on the specification's port registers
+       (``runs/release_1_1.rst``)
    * - R15
      - The plan's outline figures for 655,000 um2 of lane cells were wrong:
        the outline rule gives 221 rows and a die of 1,286.88 x 858.06 um,
@@ -271,7 +279,8 @@ that rebuild replaces them.
      - lane die 1,292.64 x 861.84 um (222 rows, growth factor 1.13) and top
        die 5,491.20 x 2,745.60 um in builds b15 and t15
        (``runs/release_1_1_builds.rst``); sign-off's goals check passes on
-       both in run release_1_1 (lane 1,114,049 um2, top 15,076,639 um2)
+       both in runs release_1_1 and release_1_1b (lane 1,114,049 um2, top
+       15,076,639 um2)
    * - F1
      - The flat check of the arrival spread at the lanes' port registers
        judged the flops that the flow hangs on its port roots, those wired
@@ -287,8 +296,9 @@ that rebuild replaces them.
        port leaves with its other leaves (``flow/cts.tcl``, 0cffd12).
      - ``make flat-timing``: FAIL on the databases of run release_1_1
        (0.3948 ns), PASS on release 1.0's (``clk_core`` 0.2983 ns,
-       ``clk_ring`` 0.1497 ns); builds b16 and t16: PASS (``clk_ring`` 0.1099 ns,
-       ``clk_core`` 0.2034 ns)
+       ``clk_ring`` 0.1497 ns); builds b16 and t16: PASS (``clk_ring``
+       0.1099 ns, ``clk_core`` 0.2034 ns) (``runs/release_1_1_first_run.rst``);
+       run release_1_1b, release 1.1: PASS with the same figures
        (``runs/release_1_1.rst``)
    * - F2
      - Each gated root of the lane's tree stands at the mean of its leaves,
@@ -301,6 +311,25 @@ that rebuild replaces them.
      - medium
      - None yet. Placing the gated root at the gate's pin, and reporting
        the lane's skew on the route stage's extraction, would address it.
-     - probe of the routed lane (``runs/release_1_1.rst``, Lane clock skew);
+     - probe of the routed lane (``runs/release_1_1_first_run.rst``, Lane clock skew);
        in build b16 the same net routed at its half-perimeter (108.0 um) and
-       the lane's skew was 0.337 ns, so the figure depends on the route
+       the lane's skew was 0.337 ns, so the figure depends on the route; the
+       same in run release_1_1b (``runs/release_1_1.rst``)
+   * - F3
+     - The top's branches are balanced at the tree stage on placement
+       estimates, which give every clock net one wire resistance. The
+       band's branch net, about 1,120 um long, is estimated at 2,200 ohm
+       and extracts at 569 ohm, so on the extraction the band's registers
+       arrive 0.22 to 0.26 ns before those of the bank channel and the
+       issue port registers, and the top's ``clk_core`` register skew is
+       0.401 ns against 0.155 ns at the tree stage. The ECO's balance only
+       delays early branches, so it leaves the late ones. The skew costs
+       hold margin from the band into the channel: the top's worst hold
+       path, +0.043 ns at the fast corner, is such a path.
+     - low
+     - None yet. The tree stage could time long clock nets with the
+       extraction's resistance, or the ECO could balance late branches as
+       well as early ones.
+     - probe of build t16 at the slow corner, one corner a session
+       (``runs/release_1_1.rst``, Top register skew); sign-off and flat
+       timing pass in run release_1_1b (top hold +0.042847 ns)

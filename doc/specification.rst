@@ -747,7 +747,9 @@ would bring the total to about 218,000 cells, further from the estimate.
 The lane as signed off synthesizes to 37,537 cells and 5,037 flops (run
 lane_signoff), and 510,100 um2 without ABC's buffers (run lane_columns). The
 64 flops over the first synthesis are the corrector's ``read_value``
-register.
+register. Release 1.1 has the same RTL, and its release run, release_1_1b,
+synthesizes to the same 37,537 cells (5,037 flops) in the lane and 17,472
+cells (3,788 flops) at the top.
 
 Floorplan
 ---------
@@ -756,7 +758,9 @@ The lane's figures come from its signed-off database, built in run
 lane_columns and signed off in run lane_signoff. The top's figures come
 from run top_regions, the top built by make on that lane. Release 1.0
 (run release_1_0) was built by the same scripts, with the same die and core
-at both levels, and its figures are given in Verification.
+at both levels, and its figures are given in Verification. Release 1.1's
+outlines are derived below, with the figures of its release run,
+release_1_1b.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -791,7 +795,7 @@ on the same netlist.
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Run release_1_1
+     - Release 1.1 (run release_1_1b)
    * - die
      - 1,360.80 x 907.20 um (1,234,518 um2)
      - 1,292.64 x 861.84 um (1,114,049 um2)
@@ -806,7 +810,7 @@ on the same netlist.
      - 2.3% above the die
    * - standard cells after routing
      - 739,940 um2, 62.4% of the core
-     - 653,013 um2, 61.2% of the core
+     - 653,008 um2, 61.2% of the core
    * - hold buffers, flow report (cells named hold)
      - 0.52% of standard-cell area
      - 0.45% of standard-cell area
@@ -814,9 +818,9 @@ on the same netlist.
      - 0.52%
      - 0.65% (268 delay cells, 180 of them named hold)
 
-The routed area of build b15, which the release run rebuilt byte for byte,
-is 0.9% below the 658,944 um2 that the outline assumed. Sign-off measured
-653,013 um2 of cells and a die of 1,114,049 um2 in run release_1_1.
+The routed lane of run release_1_1b has 653,008 um2 of cells in sign-off,
+0.9% below the 658,944 um2 that the outline assumed, in a die of 1,114,049
+um2.
 
 Lane pins and grid
 ~~~~~~~~~~~~~~~~~~
@@ -918,17 +922,16 @@ bank channel, where the queue keeps its bank registers. The channel between
 lanes 1 and 2 lies on the die centre and carries the issue path.
 
 Release 1.1 keeps the rule, and the top follows the smaller lane of the
-release 1.1 flow. The figures below are from run release_1_1, which rebuilt
-build t15, the top on the lane of build b15 (runs/release_1_1_builds.rst),
-byte for byte; the regions,
-banks, pins, channels and trunk are found by query as before.
+release 1.1 flow. The figures below are from run release_1_1b, the release
+run of release 1.1 (runs/release_1_1.rst). The regions, banks, pins,
+channels and trunk are found by query as before.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Derivation
-     - Run release_1_1
+     - Run release_1_1b
    * - die width
      - 4 x 1,292.64 + 3 x 40.32 + 2 x 99.6, on the site grid
      - 5,491.20 um
@@ -953,7 +956,7 @@ banks, pins, channels and trunk are found by query as before.
        lower row from y = 650.08 um (MX)
    * - top's own standard cells after routing
      - flow's final report
-     - 423,779 um2; cells, lanes and banks 41.4% of the core
+     - 423,681 um2; cells, lanes and banks 41.4% of the core
 
 Top placement regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1030,17 +1033,20 @@ pins, and 1.5% for the top, judged with the lanes as blocks.
 
    * - Level
      - Share
-     - Worst static drop
-     - Run
+     - Worst static drop, release 1.1
+     - Worst static drop, release 1.0
    * - ``hcu_lane``
      - 1.5%
+     - 0.119% on VDD (1.42 mV) and 0.101% on VSS (1.21 mV) at 26.16 mW on
+       the func workload (run release_1_1b)
      - 0.100% on VDD (1.2 mV) and 0.093% on VSS (1.1 mV) at 31.56 mW on the
-       func workload
-     - release_1_0
+       func workload (run release_1_0)
    * - ``dinant_hcu``
      - 1.5%
-     - 0.074% on VDD (0.89 mV) and 0.067% on VSS (0.81 mV)
-     - release_1_0
+     - 0.059% on VDD (0.70 mV) and 0.059% on VSS (0.71 mV) (run
+       release_1_1b)
+     - 0.074% on VDD (0.89 mV) and 0.067% on VSS (0.81 mV) (run
+       release_1_0)
 
 Clocking
 --------
@@ -1097,7 +1103,8 @@ um2, 10.9% of the lane's cells. In release 1.1:
   root as one sink and does not see the levels below it: with the root, the
   ring's output registers came 0.33 ns after the ring's mean arrival in the
   routed lane of run release_1_1, and the flat port-register spread of
-  ``clk_ring`` was 0.3948 ns against 0.3 ns (runs/release_1_1.rst);
+  ``clk_ring`` was 0.3948 ns against 0.3 ns (runs/release_1_1_first_run.rst,
+  Lane clk_ring port skew and the port-register spread);
 * the balance carries the gaps of the early leaves up the tree and puts one
   delay cell in front of the highest cell that a whole early subtree
   shares (``balance_subtrees``); leaf by leaf, the same gaps took 645 cells in
@@ -1105,59 +1112,60 @@ um2, 10.9% of the lane's cells. In release 1.1:
 
 The trials that decided these settings, the failed ones too, are in
 runs/lane_tree_trials.rst, and the full builds in
-runs/release_1_1_builds.rst. The release run, release_1_1, rebuilt the lane of
-build b15 byte for byte (runs/release_1_1.rst). Its figures:
+runs/release_1_1_builds.rst. The release run of release 1.1, release_1_1b,
+rebuilt the lane of build b16 byte for byte (runs/release_1_1.rst). Its
+figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Run release_1_1
+     - Release 1.1 (run release_1_1b)
    * - clock-tree cells (buffers, gates, delay cells, dummy loads)
      - 79,830 um2, 1,876 cells
-     - 25,238 um2, 1,174 cells (bound 30,000 um2)
+     - 25,204 um2, 1,170 cells (bound 30,000 um2)
    * - clk_core mean arrival, skew (sign-off, slow corner)
      - 2.124 ns, 0.257 ns
-     - 1.946 ns, 0.495 ns
+     - 1.989 ns, 0.337 ns
    * - port skew of clk_core and clk_ring, slow corner; clock slew, typical
        corner (sign-off)
      - 0.165 ns, 0.020 ns; 83.9 ps
-     - 0.118 ns, 0.329 ns; 128.4 ps (limits 0.3 ns, 0.8 ns; 150 ps)
+     - 0.120 ns, 0.046 ns; 123.6 ps (limits 0.3 ns, 0.8 ns; 150 ps)
    * - clk_core port-register window (flow, slow corner)
      - 0.208 ns
-     - 0.154 ns
+     - 0.152 ns
    * - published latency, clk_core and clk_ring
      - 1.693 ns, 0.660 ns
-     - 1.678 ns, 0.607 ns
+     - 1.680 ns, 0.686 ns
    * - power at the sign-off workload (sign-off)
      - 31.56 mW
      - 26.16 mW
 
-The skew grew from 0.290 ns at the tree stage to 0.495 ns after routing,
-over the 0.35 ns share that was derived for release 1.0's tree (Budgets). A
-probe of the routed lane traced most of the growth to one net: the clock
-gate output of a record-buffer word (``g_context[2].g_word[2]``), which the
-router took over 175.8 um for a half-perimeter of 108 um. Its extracted
-wire load is twice the estimate, the weak ``sg13g2_slgcp_1`` gate's output
-slew 0.345 ns, and the gate and the word's gated root are 0.2 ns slower
-than at the tree stage, so the word's 64 registers are the lane's latest by
-0.167 ns. The tree is sensitive to it because each gated root stands at the
-mean of its leaves, up to 108 um from its gate. Placing the gated root at
-the gate's pin, and reporting the skew on the route stage's extraction,
-would address it; neither is in the flow yet (runs/release_1_1.rst, Lane
-clock skew). In build b16, with the ring's port root taken out and the tree
-otherwise the same, that net routed at its half-perimeter (108.0 um) and
-sign-off gave a skew of 0.337 ns, a ``clk_ring`` port skew of 0.046 ns and
-a ``clk_core`` port skew of 0.120 ns.
+The skew grows from 0.290 ns at the tree stage to 0.337 ns after routing,
+inside the 0.35 ns share that was derived for release 1.0's tree (Budgets),
+but it depends on the route of a few clock-gate nets. In the first release
+run, release_1_1, the same ``clk_core`` tree gave 0.495 ns. A probe of that
+lane traced most of the growth to one net, the clock gate output of a
+record-buffer word (``g_context[2].g_word[2]``), which the router had taken
+over 175.8 um for a half-perimeter of 108 um. The weak ``sg13g2_slgcp_1``
+gate's output slew was 0.345 ns, and the word's 64 registers were the
+lane's latest by 0.167 ns (runs/release_1_1_first_run.rst, Lane clock
+skew). In run release_1_1b, with the ring's port root taken out and the
+``clk_core`` tree otherwise the same, that net is routed at its
+half-perimeter (108.0 um). The tree is sensitive to such a detour because
+each gated root stands at the mean of its leaves, up to 108 um from its
+gate. Placing the gated root at the gate's pin, and reporting the skew on
+the route stage's extraction, would address it. Neither is in the flow of
+release 1.1.
 
 The lane publishes one clock latency, the mean ``clk_core`` arrival at its
 registers at the slow corner, with ``flow/views.tcl`` and beside its timing
 views (``hcu_lane_latency.txt``). It is measured on the routed database
 without the SDC's driving cell on the clock pin, because in the top the pin
 is driven by the trunk. The sign-off command measures the same mean with the
-SDC's ``sg13g2_buf_2`` on the pin, which accounts for the 0.268 ns between
-the two figures of the table above (1.946 ns against the published 1.678
+SDC's ``sg13g2_buf_2`` on the pin, which accounts for the 0.309 ns between
+the two figures of the table above (1.989 ns against the published 1.680
 ns; 0.431 ns in release 1.0).
 
 Top trunk and branches
@@ -1201,7 +1209,7 @@ below the ``clk_core`` trunk to a tap midway between the ring clock pins of
 lanes 1 and 2 (x = 2,307.6 um), with equal branches to the four lanes' ring
 clock pins and a branch for the top ring node's registers, which is delayed
 to the lanes' ring registers (the lane pin arrival plus the lane's
-published ``clk_ring`` latency, 0.607 ns in run release_1_1 and 0.660 ns
+published ``clk_ring`` latency, 0.686 ns in run release_1_1b and 0.660 ns
 in run release_1_0). With the builder's own tree the
 ring pins were 0.165 ns apart and the top's ring registers 0.70 ns after
 the lanes' (run top_signoff).
@@ -1231,45 +1239,50 @@ lane branches and the branch delays are as above. The router keeps 0.30 of
 Metal3 back at the top in place of the placer's 0.50: with 0.50, global
 routes across the bank channel went round the lower bank row, the channel's
 registers were clocked 0.6 ns after the band's at the fast corner, and the
-route stage's hold repair met 563 failing endpoints. In run release_1_1:
+route stage's hold repair met 563 failing endpoints. In run release_1_1b:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run release_1_0)
-     - Run release_1_1
+     - Release 1.1 (run release_1_1b)
    * - clock-tree cells at 6_final
      - 57,879 um2
-     - 26,512 um2, 1,218 cells
+     - 26,534 um2, 1,218 cells
    * - ties
      - 3,981
      - 741
    * - clk_core mean arrival, skew of the top's registers, slow corner
      - 3.710 ns, 0.258 ns (sign-off)
-     - 3.641 ns, 0.389 ns (sign-off)
+     - 3.691 ns, 0.401 ns (sign-off)
    * - lane flops that the top balanced to at the tree stage
      - pins plus 1.693 ns
-     - pins plus 1.678 ns (3.926 ns)
+     - pins plus 1.680 ns (3.932 ns)
    * - flat ``clk_core`` insertion, skew, port-register spread, lane pins
-     - 4.135, 0.345, 0.265, 0.019 ns
-     - 4.218, 0.565, 0.223, 0.037 ns
+     - 4.135, 0.345, 0.298, 0.019 ns
+     - 4.143, 0.476, 0.203, 0.019 ns
    * - flat ``clk_ring`` insertion, skew, port-register spread, lane pins
-     - 2.658, 0.151, 0.122, 0.062 ns
-     - 2.840, 0.395, 0.079, 0.018 ns
+     - 2.658, 0.151, 0.150, 0.062 ns
+     - 2.816, 0.258, 0.110, 0.034 ns
    * - flat setup (slow), hold (fast)
      - +0.1278, +0.0518 ns
-     - +0.1119, +0.0515 ns
+     - +0.0362, +0.0428 ns
 
-The flat figures are from ``make flat-timing`` in run release_1_1 (FLAT
-TIMING PASS, the same table as on builds b15 and t15). The flat
-``clk_core`` skew, 0.565 ns against the limit of 0.6 ns, is set inside the lane: its earliest registers are the
-criterion's ``u_root_den`` exponent registers at 3.452 ns and its latest the
-record buffer's context words at 4.017 ns. The lane's skew, 0.495 ns in
-sign-off, is over its 0.35 ns share of the table below, which was derived
-for release 1.0's tree; the limit across both levels holds with 35 ps to
-spare. Lane tree, above, gives the cause that a probe of the routed lane
-found.
+The release 1.1 flat figures are from ``make flat-timing`` in run
+release_1_1b (FLAT TIMING PASS), with the port registers that Lane defines,
+413 a lane. Release 1.0's port-register spreads are on the same port
+registers, timed on its databases after the release
+(runs/release_1_1_first_run.rst). Run release_1_0 judged only the flow's
+narrower set, 349 a lane, and gave 0.265 and 0.122 ns. The flat
+``clk_core`` skew, 0.476 ns against the limit of 0.6 ns, runs from the
+lanes' earliest registers, the criterion's ``u_root_den`` exponent
+registers at 3.470 ns, to the top's latest, the walk's registers in the
+bank channel at 3.946 ns. The lane's skew, 0.337 ns in sign-off, is inside
+its 0.35 ns share of the table below, and the limit across both levels
+holds with 124 ps to spare. On the extraction the top's channel branch is
+clocked 0.22 ns after its band, which sets its own skew of 0.401 ns
+(runs/release_1_1.rst, Top register skew).
 
 Every bank read-data output drives a buffer beside its pin first, in the
 bank channel that the pins face, and the stub between them is kept from
@@ -1321,65 +1334,66 @@ corner except the clock slew.
      - Run
    * - lane insertion delay, flow report, with ``sg13g2_buf_2`` on the pin
      - 2.7 ns
-     - 2.408 ns (release 1.0: 2.408 ns)
-     - release_1_1
+     - 2.288 ns (2.408 ns)
+     - release_1_1b
    * - lane mean arrival, sign-off, with ``sg13g2_buf_2`` on the pin
      -
-     - 1.946 ns (2.124 ns)
-     - release_1_1
+     - 1.989 ns (2.124 ns)
+     - release_1_1b
    * - published lane latency, from the routed lane's database
      -
-     - 1.678 ns ``clk_core``, 0.607 ns ``clk_ring`` (1.693 ns, 0.660 ns)
-     - release_1_1
+     - 1.680 ns ``clk_core``, 0.686 ns ``clk_ring`` (1.693 ns, 0.660 ns)
+     - release_1_1b
    * - lane skew, sign-off
      - 0.35 ns
-     - 0.495 ns, over the share (0.257 ns)
-     - release_1_1
+     - 0.337 ns (0.257 ns)
+     - release_1_1b
    * - lane ``clk_core`` port skew, sign-off (farthest port register from the mean)
      - 0.3 ns in sign-off
-     - 0.118 ns (0.165 ns)
-     - release_1_1
+     - 0.120 ns (0.165 ns)
+     - release_1_1b
    * - lane port-register window, flow report (earliest to latest)
      - 0.22 ns
-     - 0.154 ns (0.208 ns)
-     - release_1_1
+     - 0.152 ns (0.208 ns)
+     - release_1_1b
    * - lane clock slew, sign-off, typical corner
      - 150 ps
-     - 128 ps (84 ps)
-     - release_1_1
+     - 124 ps (84 ps)
+     - release_1_1b
    * - ``clk_core`` at the lane pins, flat
      - 2.3 ns
-     - 1.895 to 1.932 ns (1.970 to 2.004 ns)
-     - release_1_1
+     - 1.910 to 1.929 ns (1.970 to 2.004 ns)
+     - release_1_1b
    * - ``clk_core`` spread between lane pins, flat
      - 0.08 ns
-     - 0.037 ns (0.019 ns)
-     - release_1_1
+     - 0.019 ns (0.019 ns)
+     - release_1_1b
    * - ``clk_ring`` spread between lane pins, flat
      - 0.08 ns
-     - 0.018 ns (0.062 ns)
-     - release_1_1
+     - 0.034 ns (0.062 ns)
+     - release_1_1b
    * - insertion delay across both levels, flat
      - 5.1 ns
-     - 4.218 ns (4.135 ns)
-     - release_1_1
+     - 4.143 ns (4.135 ns)
+     - release_1_1b
    * - ``clk_core`` skew across both levels, flat
      - 0.6 ns
-     - 0.565 ns (0.345 ns)
-     - release_1_1
+     - 0.476 ns (0.345 ns)
+     - release_1_1b
    * - ``clk_ring`` skew across both levels, flat
      - 0.6 ns
-     - 0.395 ns (0.151 ns)
-     - release_1_1
+     - 0.258 ns (0.151 ns)
+     - release_1_1b
    * - arrival spread at the four lanes' port registers, flat
      - 0.3 ns
-     - 0.223 ns (0.265 ns)
-     - release_1_1
+     - 0.203 ns ``clk_core``, 0.110 ns ``clk_ring`` (0.298 ns, 0.150 ns)
+     - release_1_1b
 
-Figures in brackets are release 1.0's (run release_1_0).
+Figures in brackets are release 1.0's (run release_1_0), its port-register
+spreads on the port registers that Lane defines, as above.
 
 The lane's insertion delay counts the SDC's driver on the clock pin, which
-adds 0.268 ns to the mean arrival (1.946 ns against the published 1.678
+adds 0.309 ns to the mean arrival (1.989 ns against the published 1.680
 ns; 0.431 ns in release 1.0), while in the top the trunk drives the pin. In run top_regions the lane
 registers arrived about 1.5 to 1.8 ns after their lane pin in flat timing,
 close to the 1.711 ns that the top then balanced to. ``make
@@ -1933,6 +1947,16 @@ port-register spread (0.265 ns). The checks that pass at each level are
 listed in the Dinant-HCU integration notes, What was checked, and
 ``signoff/pending`` is empty.
 
+Release 1.1 is signed off in its release run, release_1_1b, one ``make
+signoff`` in a fresh clone of commit 211d178 with the RTL and benches of
+release 1.0. It gave SIGNOFF PASS hcu_lane with 29 checks passing (goals 6
+of 6) and SIGNOFF PASS dinant_hcu with 31 (goals 4 of 4) at the release
+bars, and flat timing and the project's own checks pass. In sign-off the
+lane has a setup slack of +0.0362 ns and a hold slack of +0.0533 ns, and
+the top has +0.4681 ns and +0.0428 ns. The mutants and coverage of both
+levels are those of release 1.0. Release 1.1 gives the other figures,
+and runs/release_1_1.rst the whole run.
+
 Known weaknesses
 ----------------
 
@@ -1968,7 +1992,14 @@ Known weaknesses
   and only after the post-route ECO described under Timing closure. Every
   rebuild goes through the same stage, but the stage has closed one routed
   database so far. The RTL is frozen at commit c29eda7, so a further miss
-  must be closed in the flow or by an ECO.
+  must be closed in the flow or by an ECO. In release 1.1 the margin is
+  +0.036 ns (run release_1_1b), set by the route stage's buffer sizes on the
+  corrector's read path (runs/release_1_1.rst, Lane setup slack).
+* The lane's ``clk_core`` skew depends on the route of a few clock-gate
+  nets, because each gated root stands at the mean of its leaves, up to
+  108 um from its ``sg13g2_slgcp_1`` gate. One detoured net made it 0.495 ns
+  in run release_1_1, over the lane's 0.35 ns share, and the same tree gives
+  0.337 ns in run release_1_1b. The fix given in Lane tree is not made.
 * The lane's insertion delay (2.540 ns with the SDC's driver on the clock
   pin) and its port-register window (0.208 ns) were over the plan's shares
   of 2.4 and 0.2 ns. The shares were derived again from the design as built
@@ -1979,9 +2010,10 @@ Known weaknesses
   cells and the lane branches' last buffers. The extraction moved the
   branches by up to 0.45 ns, so a change to the top's floorplan or tree
   must keep that second balance.
-* The post-route ECO closes the top from -1.628 ns extracted after
-  detailed routing, and the setup repair aims 0.45 ns above zero for the
-  nets that it routes again. It has closed one routed top so far.
+* The post-route ECO closes the top from well below zero extracted after
+  detailed routing (-1.628 ns in release 1.0, -1.372 ns in run
+  release_1_1b), and the setup repair aims 0.45 ns above zero for the
+  nets that it routes again. The top's setup is met only after it.
 * The top's other draws of mutants (``--seed 2`` and ``--seed 3``) pass
   their bars with seven survivors, which Verification shows no test within
   the interface can reach. Two of them rest on the fixed clocks or on
@@ -2005,15 +2037,15 @@ clock-tree database.
    * - Goal
      - Bound
      - Release 1.0
-     - Run release_1_1
+     - Release 1.1 (run release_1_1b)
    * - lane standard cells after routing (cell_area_um2)
      - 670,000 um2 at most
      - 739,827 um2 (739,940 in its record)
-     - 653,013 um2
+     - 653,008 um2
    * - lane clock-tree cells, gates included
      - 30,000 um2 at most
      - 79,830 um2 (clock-tree stage)
-     - 25,238 um2 (6_final)
+     - 25,204 um2 (6_final)
    * - lane power at the sign-off workload (power_mw)
      - 28.0 mW at most
      - 31.56 mW
@@ -2027,20 +2059,20 @@ clock-tree database.
      - 16,608,159 um2
      - 15,076,639 um2
 
-The release 1.1 figures are from its first release run, release_1_1:
-``make signoff`` in a fresh clone of commit 84f313b, which gave SIGNOFF PASS
-at the release bars at both levels, with sign-off's goals check passing 6
-of 6 in the lane and 4 of 4 at the top (runs/release_1_1.rst). That run
-rebuilt byte for byte the databases of builds b15 and t15
-(runs/release_1_1_builds.rst). It misses one target of release 1.0, the
-flat arrival spread at the lanes' ``clk_ring`` port registers (0.3948 ns
-against 0.3 ns), once the flat check judges the port registers that Lane
-names; the check had judged the flow's narrower set. The ring's port root
-is taken out since 0cffd12 (Lane tree), and the release run is to be made
-again. On that flow, builds b16 and t16 meet every goal (lane cells 653,008
-um2, lane clock tree 25,204 um2, lane power 26.16 mW, the same dies), pass
-sign-off at the release bars at both levels, and pass flat timing with a
-``clk_ring`` port-register spread of 0.1099 ns (runs/release_1_1.rst).
+Release 1.1 is commit 211d178. Its figures are from its release run,
+release_1_1b: ``make signoff`` in a fresh clone of that commit with an
+empty build folder, which gave SIGNOFF PASS at the release bars at both
+levels, with sign-off's goals check passing 6 of 6 in the lane and 4 of 4
+at the top, and passed flat timing and every own check, with a ``clk_ring``
+port-register spread of 0.1099 ns (runs/release_1_1.rst). It rebuilt byte
+for byte the databases of builds b16 and t16.
+
+The first release run, release_1_1 at commit 84f313b, was not a release.
+It met every goal, but once the flat check judged the port registers that
+Lane names, in place of the flow's narrower set, its flat arrival spread at
+the lanes' ``clk_ring`` port registers was 0.3948 ns against 0.3 ns. The
+ring's port root was then taken out of the lane's tree (0cffd12, Lane tree),
+and the release run was made again (runs/release_1_1_first_run.rst).
 
 The means, each with its record:
 
@@ -2055,7 +2087,7 @@ The means, each with its record:
   keeping 0.30 of Metal3 back (Top trunk and branches, above;
   ``runs/top_tree_trials.rst``).
 * Repair buffers. The area report breaks them down by the repair that added
-  them. In the routed lane of build b15, 3,850 of its ``sg13g2_buf_1`` are
+  them. In the routed lane of run release_1_1b, 3,851 of its ``sg13g2_buf_1`` are
   fanout repair, which the fanout limit of 8 asks for; 899 of them are on
   the scan enable, whose 5,037 loads need at least about 720 buffers of
   fanout 8.
@@ -2064,15 +2096,14 @@ The means, each with its record:
 
 .. image:: images/hcu_lane_routed_1_1.png
    :width: 100%
-   :alt: hcu_lane of build b15 routed, cells by unit
+   :alt: hcu_lane of run release_1_1b routed, cells by unit
 
 .. image:: images/dinant_hcu_routed_1_1.png
    :width: 100%
-   :alt: dinant_hcu of build t15 routed, the lanes along the north edge and
+   :alt: dinant_hcu of run release_1_1b routed, the lanes along the north edge and
          the banks below the band
 
-The pictures show the routed lane of build b15 and the routed top of build
-t15 by unit (the release run drew the same pictures), drawn from their
-final DEF by ``flow/scripts/layout_picture.py`` (``make lane-picture top-picture``), with fillers and the power grid left out.
+The pictures show the routed lane and the routed top of run release_1_1b
+by unit, drawn from their final DEF by ``flow/scripts/layout_picture.py`` (``make lane-picture top-picture``), with fillers and the power grid left out.
 ``images/hcu_lane_density_1_1.png`` is the lane's density picture of the
-same build (``make lane-density``).
+same run (``make lane-density``).

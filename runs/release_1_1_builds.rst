@@ -62,12 +62,16 @@ Builds
      - 0cffd12
      - hcu_lane
      - the ring's port root taken out
-     - to GDS and views; SIGNOFF PASS at the release bars (runs/release_1_1.rst)
+     - to GDS and views; SIGNOFF PASS at the release bars
+       (runs/release_1_1_first_run.rst); rebuilt byte for byte by the
+       release run, release_1_1b (runs/release_1_1.rst)
    * - t16
      - 0cffd12
      - dinant_hcu
      - the top on b16
-     - to GDS and hand-off; SIGNOFF PASS at the release bars (runs/release_1_1.rst)
+     - to GDS and hand-off; SIGNOFF PASS at the release bars
+       (runs/release_1_1_first_run.rst); rebuilt by the release run,
+       release_1_1b (runs/release_1_1.rst)
 
 Build b13
 ---------

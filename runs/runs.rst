@@ -311,3 +311,15 @@ beside this file give the causes and fixes.
      - none
      - main decks pass at both levels, LVS match; extra decks not run
      - lane 61.2%, top 41.4%
+   * - release_1_1b (release 1.1)
+     - both
+     - 211d178
+     - GDS; SIGNOFF PASS at the release bars at both levels, goals
+       included; flat timing (specification's port registers) and own
+       checks pass; the databases of builds b16 and t16, byte for byte
+     - lane +0.036198 ns; top +0.468139 ns; flat +0.0362 ns
+     - 0
+     - lane +0.053296 ns; top +0.042847 ns; flat +0.0428 ns
+     - none
+     - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 863 s); top extra decks running (make drc-extra); LVS match
+     - lane 61.2%, top 41.4%
