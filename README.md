@@ -15,9 +15,11 @@ with an empty build folder, gives **SIGNOFF PASS hcu_lane** and **SIGNOFF
 PASS dinant_hcu** (`signoff run --release` at each level, lock check and
 the release 1.1 goals included), with flat timing and every own check
 passing (run release_1_1b, `runs/release_1_1.rst`). The release bars leave
-the kit's extra DRC decks out at levels of over 10,000 cells; they were run
-on both levels' GDS of that run in runs of their own (`--only drc`, each
-GDS's checksum taken before and after); see Release 1.1.
+the kit's extra DRC decks out at levels of over 10,000 cells. They run on
+both levels' GDS of that run in runs of their own (`--only drc`, each GDS's
+checksum taken before and after): on the lane they pass, and on the top
+(`make drc-extra`) they were still running when this was written; see
+Release 1.1.
 
 Release 1.0 is commit 36aa8c0 (run release_1_0), signed off the same way,
 and stays buildable from that commit; see Release 1.0.
