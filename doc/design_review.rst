@@ -314,7 +314,10 @@ that rebuild replaces them.
      - probe of the routed lane (``runs/release_1_1_first_run.rst``, Lane clock skew);
        in build b16 the same net routed at its half-perimeter (108.0 um) and
        the lane's skew was 0.337 ns, so the figure depends on the route; the
-       same in run release_1_1b (``runs/release_1_1.rst``)
+       same in run release_1_1b (``runs/release_1_1.rst``); trial with the
+       gated roots at the gates' pins: lane skew 0.263 ns and SIGNOFF PASS at
+       the release bars, top stopped by routing congestion in its route
+       stage, not taken into the flow (``runs/gated_root_trial.rst``)
    * - F3
      - The top's branches are balanced at the tree stage on placement
        estimates, which give every clock net one wire resistance. The

@@ -1157,7 +1157,9 @@ half-perimeter (108.0 um). The tree is sensitive to such a detour because
 each gated root stands at the mean of its leaves, up to 108 um from its
 gate. Placing the gated root at the gate's pin, and reporting the skew on
 the route stage's extraction, would address it. Neither is in the flow of
-release 1.1.
+release 1.1. A trial after the release that placed the gated roots at the
+gates' pins gave a routed lane skew of 0.263 ns, but the top built on it
+at the same time stopped in its route stage (runs/gated_root_trial.rst).
 
 The lane publishes one clock latency, the mean ``clk_core`` arrival at its
 registers at the slow corner, with ``flow/views.tcl`` and beside its timing

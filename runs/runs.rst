@@ -323,3 +323,14 @@ beside this file give the causes and fixes.
      - none
      - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 863 s); top extra decks running (make drc-extra); LVS match
      - lane 61.2%, top 41.4%
+   * - gated_root_trial
+     - both
+     - fd4311d and a change not committed
+     - lane to GDS, SIGNOFF PASS at the release bars in a folder of its
+       own; top stopped in its route stage (GRT-0232, congestion too high)
+     - lane +0.030917 ns; top not routed
+     - 0
+     - lane +0.037600 ns
+     - top: too high after hold repair at global route
+     - lane main decks pass, LVS match; top not run
+     - lane 61.2%

@@ -259,7 +259,11 @@ Open and weak in release 1.1:
   its half-perimeter and the same tree's skew was 0.495 ns. The fix (gated
   roots at the gate's pin, and the skew reported on the route stage's
   extraction) is not made (`runs/release_1_1_first_run.rst`, Lane clock
-  skew).
+  skew). A trial after the release put the gated roots at the gates' pins
+  at both levels: the lane's routed skew fell to 0.263 ns and it passed
+  sign-off at the release bars, but the top on it stopped in its route
+  stage with routing congestion too high after hold repair
+  (`runs/gated_root_trial.rst`); the flow is unchanged.
 - The top's `clk_core` register skew is 0.401 ns (0.258 ns in release
   1.0). A probe of build t16 (`runs/release_1_1.rst`, Top register skew)
   found the band branch 0.22 to 0.26 ns ahead of the bank channel and the
