@@ -9,7 +9,7 @@ its supply straps and clocks it as described here. The ports, stream rules,
 ring packets and registers are given in the Dinant-HCU interface, and the
 design, its floorplan and its budgets in the Dinant-HCU specification.
 
-Release 1.1, commit 211d178, is the current release. Its release run,
+These notes are for release 1.1, commit 211d178. Its release run,
 release_1_1b, was one ``make signoff SIGNOFF_RUN=release_1_1b THREADS=8``
 in a fresh clone of that commit with an empty build folder. It built the
 lane and the top to GDS and gave SIGNOFF PASS hcu_lane (29 checks passed)
@@ -20,8 +20,11 @@ that run pass. The top is built on that lane, with its logic placed by data
 flow in three regions and a hand-placed ``clk_ring`` trunk. The release
 bars leave the kit's extra DRC decks out at levels of over 10,000 cells.
 They run on each level's release GDS in runs of their own, the lane's with
-``--only drc`` and the top's by ``make drc-extra``. For their results, see
-the Dinant-HCU README, Release 1.1.
+``--only drc`` and the top's by ``make drc-extra``. On the lane they pass;
+on the top's release GDS they are still to pass, since their first run
+failed for want of memory. Until they do, release 1.1 is not complete, and
+release 1.0 is the last release with every check passed. For their
+results, see the Dinant-HCU README, Release 1.1.
 
 An earlier release run of release 1.1, release_1_1 at commit 84f313b, is
 not a release. Its lane clocked the ring's output registers 0.33 ns after

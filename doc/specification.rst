@@ -2067,7 +2067,10 @@ empty build folder, which gave SIGNOFF PASS at the release bars at both
 levels, with sign-off's goals check passing 6 of 6 in the lane and 4 of 4
 at the top, and passed flat timing and every own check, with a ``clk_ring``
 port-register spread of 0.1099 ns (runs/release_1_1.rst). It rebuilt byte
-for byte the databases of builds b16 and t16.
+for byte the databases of builds b16 and t16. The kit's extra DRC decks
+pass on the lane's GDS of the run; on the top's, their first run failed
+for want of memory and is to be made again, so release 1.1 is complete
+only once they pass.
 
 The first release run, release_1_1 at commit 84f313b, was not a release.
 It met every goal, but once the flat check judged the port registers that

@@ -12,8 +12,12 @@ ring port root taken out, and the flat check on the specification's port
 registers). Slack is sign-off's unless a line says otherwise.
 
 Outcome: both levels pass sign-off at the release bars with every release
-1.1 goal met, flat timing and every own check pass, and the kit's extra DRC
-decks pass on both levels' GDS of the run. The first release run,
+1.1 goal met, and flat timing and every own check pass. The kit's extra DRC
+decks pass on the lane's GDS of the run. On the top's GDS their run failed:
+the kernel stopped one deck's KLayout for want of memory, while the release
+run's top sign-off ran beside it, so the top's extra decks are not passed
+on the release GDS and are to be run again, alone (Extra DRC decks,
+below). The first release run,
 release_1_1 at 84f313b, is not a release; its record is
 ``runs/release_1_1_first_run.rst``.
 
@@ -234,8 +238,22 @@ The release bars leave the kit's extra DRC rules out at levels of over
                0 violations; note: density was not checked
    dinant_hcu  make drc-extra THREADS=6 in the release clone, build folder of the run,
                started 04:53:56: signoff run signoff/dinant_hcu.toml --only drc -j 6,
-               own --out, on the release GDS (sha256 48623981...d6e taken before)
-               still running when this record was first committed
+               own --out, on the release GDS (sha256 48623981...d6e before and
+               after, the same)
+               ERROR drc 2 of 3 items passed, 11,270 s: "error run: klayout exited
+               with -9: no output" on deck extra0
+               make drc-extra ended at 08:01 with exit status 2
+
+On the top, deck extra0's KLayout was killed by the kernel's out-of-memory
+killer at 05:12, with 12.0 GB resident, while the release run's sign-off of
+the top (its main DRC decks and LVS) ran on the same 47 GB machine; its log
+is empty. The other decks ran to their end, the latch-up deck extra4 at
+08:01 after 10,935 s, and their report databases hold no item, but sign-off
+reports the deck item as an error, and an error is not a pass. In run
+release_1_1 the same two runs side by side had passed. The top's extra
+decks are therefore still to be run on the release GDS: ``make drc-extra
+THREADS=6`` in the release clone, with nothing else of size on the
+machine, about 3 h 20 min, in a session of its own start.
 
 Neither level's run checked the kit's density rules ("density was not
 checked"), which apply after metal fill. The block carries no metal fill,
@@ -489,8 +507,9 @@ the period for a slack, 0.2 ns).
      - unchanged
    * - extra DRC decks
      - pass at both levels
-     - pass at both levels (above)
-     -
+     - pass on the lane; the top's run failed (a deck stopped for want of
+       memory), to be run again
+     - the release run's top sign-off ran beside the decks
    * - make backend wall time
      - 1 h 46 min
      - 1 h 30 min

@@ -8,21 +8,23 @@ in 16 SRAM banks and issues the indices of each block step.
 
 <img src="doc/images/dinant_hcu_routed_1_1.png" width="480" alt="dinant_hcu routed: four lanes along the north edge, the ring node under lane 0, the queue in the band above the banks and the walk in the bank channel">
 
-Release 1.1 is commit 211d178, the current release. It takes back area and
-clock power by flow work alone, at release 1.0's RTL and ports. Its release
-run, `make signoff SIGNOFF_RUN=release_1_1b THREADS=8` in a fresh clone
+Release 1.1 is commit 211d178. It takes back area and clock power by flow
+work alone, at release 1.0's RTL and ports. Its release run, `make signoff SIGNOFF_RUN=release_1_1b THREADS=8` in a fresh clone
 with an empty build folder, gives **SIGNOFF PASS hcu_lane** and **SIGNOFF
 PASS dinant_hcu** (`signoff run --release` at each level, lock check and
 the release 1.1 goals included), with flat timing and every own check
 passing (run release_1_1b, `runs/release_1_1.rst`). The release bars leave
 the kit's extra DRC decks out at levels of over 10,000 cells. They run on
 both levels' GDS of that run in runs of their own (`--only drc`, each GDS's
-checksum taken before and after): on the lane they pass, and on the top
-(`make drc-extra`) they were still running when this was written; see
-Release 1.1.
+checksum taken before and after). On the lane they pass. On the top, `make
+drc-extra` failed: the kernel stopped one deck for want of memory while the
+release run's top sign-off ran beside it, so **the top's extra decks are
+not yet passed on the release GDS** and are to be run again, alone; see
+Release 1.1. Until they pass, release 1.1 is not complete.
 
-Release 1.0 is commit 36aa8c0 (run release_1_0), signed off the same way,
-and stays buildable from that commit; see Release 1.0.
+Release 1.0 is commit 36aa8c0 (run release_1_0), signed off the same way
+with the extra decks passing at both levels, and stays buildable from that
+commit; see Release 1.0.
 
 ## Targets
 
@@ -51,7 +53,7 @@ another.
 | Top cells, power | recorded | 434,904 um2, 120.41 mW (clock 7.12) | 487,415 um2, 145.92 mW (clock 10.94) | sign-off record |
 | Top die area | 16,900,000 um2 (goal 15,500,000) | 15,076,639 um2 (5,491.20 x 2,745.60 um) | 16,608,159 um2 (5,763.36 x 2,881.68 um) | sign-off placement, goals |
 | Top IR drop | 1.5% | 0.059% (0.707 mV) | 0.074% (0.893 mV) | sign-off ir |
-| Top DRC, LVS | clean | 0 violations on the main decks (590 rules); extra decks running in `make drc-extra` on the same GDS; LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
+| Top DRC, LVS | clean | 0 violations on the main decks (590 rules); **extra decks not passed**: `make drc-extra` on the same GDS failed, a deck stopped for want of memory, to be run again; LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
 | Flat setup, hold | 0 ns | +0.0362 ns, +0.0428 ns | +0.1278 ns, +0.0518 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.143 ns, 0.476 ns | 4.135 ns, 0.345 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.816 ns, 0.258 ns | 2.658 ns, 0.151 ns | `make flat-timing` |
@@ -62,7 +64,9 @@ another.
 | Scan shift, four-state check | every chain, known outputs | 15 chains flat, 3 in the lane; pass | the same | `make scan-shift-flat scan-shift-lane four-state` |
 
 Figures come from the runs in `runs/runs.rst` and their records.
-`signoff/pending` is empty: every limit and every release 1.1 goal is met.
+`signoff/pending` is empty: sign-off passes at both levels, and every
+limit and every release 1.1 goal is met. The bold item, the top's extra
+decks on the release GDS, is a run still to be made, not a miss.
 
 ## Tools and use
 
@@ -149,7 +153,8 @@ report, a review or a failing test, named in its commit.
 - `make drc-extra` takes 3 h 31 min on the top (run release_1_0; 3 h 21
   min on run release_1_1's GDS at six threads), most of it in the kit's
   latch-up deck, which runs on one thread, so it runs outside `make
-  signoff` and CI.
+  signoff` and CI. A deck takes up to 12 GB: beside the top's sign-off it
+  ran out of memory on 47 GB in run release_1_1b, so it runs alone.
 - Neither level is checked against the kit's density rules, which apply
   after metal fill. The block carries no metal fill, so both are left to
   the chip.
@@ -207,7 +212,7 @@ wrote. What is signed off:
 | Level | Verdict | Bars | DRC decks |
 |---|---|---|---|
 | `hcu_lane` | SIGNOFF PASS, 29 checks, goals 6 of 6, record 17 of 17 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks pass on the same GDS in a run of their own (862 rules, 0 violations, 863 s) |
-| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4, record 21 of 21 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks running in `make drc-extra` on the same GDS |
+| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4, record 21 of 21 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks: `make drc-extra` on the same GDS failed (deck extra0 killed for want of memory at 05:12, beside the top's sign-off; the other decks' reports hold no item), to be run again |
 | flat, own checks | FLAT TIMING PASS, every own check passes | the specification's targets | not applicable |
 
 GDS checksums of the run (`build/signoff/gds.sha256`): lane 1b7842ec...d25,
@@ -252,6 +257,12 @@ The means, each with its record:
 | Builds | b11 to b15, t13, t15; b16, t16 | `runs/release_1_1_builds.rst`, `runs/release_1_1_first_run.rst` |
 
 Open and weak in release 1.1:
+- The top's extra DRC decks are not yet passed on the release GDS (sha256
+  48623981...d6e, in the release run's build folder). `make drc-extra
+  THREADS=6` ran beside the release run's top sign-off and failed: deck
+  extra0's KLayout was killed by the kernel's out-of-memory killer (12.0 GB
+  resident) at 05:12; the other decks' reports hold no item. It is to be
+  run again in the release clone, alone (about 3 h 20 min).
 - The lane's `clk_core` skew, 0.337 ns against its 0.35 ns share, depends
   on the route of a few clock-gate nets. The gated roots stand at the mean
   of their leaves, up to 108 um from their weak `sg13g2_slgcp_1` gates; in
