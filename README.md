@@ -206,8 +206,8 @@ fresh clone of 211d178 with an empty build folder, at the start of a
 session: 2 h 7 min, exit status 0 (`runs/release_1_1.rst`). It rebuilt
 byte for byte the databases of builds b16 and t16, which had passed
 sign-off at the release bars in folders of their own. The commits after
-211d178 add only the run's record, documents and the budgets that the run
-wrote. What is signed off:
+211d178 add only records, documents and the budgets that the run wrote;
+the flow is 211d178's. What the run gives:
 
 | Level | Verdict | Bars | DRC decks |
 |---|---|---|---|
