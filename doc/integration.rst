@@ -20,11 +20,10 @@ that run pass. The top is built on that lane, with its logic placed by data
 flow in three regions and a hand-placed ``clk_ring`` trunk. The release
 bars leave the kit's extra DRC decks out at levels of over 10,000 cells.
 They run on each level's release GDS in runs of their own, the lane's with
-``--only drc`` and the top's by ``make drc-extra``. On the lane they pass;
-on the top's release GDS they are still to pass, since their first run
-failed for want of memory. Until they do, release 1.1 is not complete, and
-release 1.0 is the last release with every check passed. For their
-results, see the Dinant-HCU README, Release 1.1.
+``--only drc`` and the top's by ``make drc-extra``, and pass on both, each
+GDS's checksum the same before and after (on the top in a second run, made
+alone, after the first ran out of memory). For their results, see the
+Dinant-HCU README, Release 1.1.
 
 An earlier release run of release 1.1, release_1_1 at commit 84f313b, is
 not a release. Its lane clocked the ring's output registers 0.33 ns after
@@ -469,15 +468,16 @@ sign-off), timed with the lane's fast model.
      - lane
      - built by ``make lane-gds`` from the signed-off lane. LVS matches, 8
        of 8 items, and the main DRC decks pass, 3 of 3 items, at the
-       release bars. For the kit's extra decks on this GDS, run on their
-       own (``--only drc``), see the Dinant-HCU README, Release 1.1.
+       release bars. The kit's extra decks pass on this GDS in a run of
+       their own (``--only drc``, 862 rules, no violation, 863 s).
      - release_1_1b
    * - GDS
      - top
      - built by ``make top-gds``, with the layouts of the banks and of the
        lane. LVS matches, 11 of 11 items, and the main DRC decks pass, 3 of
-       3 items, at the release bars. For the kit's extra decks on this GDS
-       (``make drc-extra``), see the Dinant-HCU README, Release 1.1.
+       3 items, at the release bars. The kit's extra decks pass on this
+       GDS in a run of their own (``make drc-extra``, 862 rules, no
+       violation, 9,951 s).
      - release_1_1b
    * - LEF abstract
      - lane
@@ -558,8 +558,8 @@ routed database. In run release_1_1b both levels pass at the release bars
 At these bars the DRC of a level of over 10,000 cells runs the kit's main
 decks only (590 rules). The extra decks run on each level's release GDS in
 a run of their own, the lane's in a sign-off run with ``--only drc`` and the
-top's by ``make drc-extra``. For their results, see the Dinant-HCU README,
-Release 1.1.
+top's by ``make drc-extra``; both pass with no violation (the Dinant-HCU
+README, Release 1.1).
 
 The flow's final report on the top of run release_1_1b, with sign-off's
 capacitance scale, gives a worst ``clk_core`` slack of +0.47 ns for setup

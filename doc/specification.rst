@@ -2068,9 +2068,11 @@ levels, with sign-off's goals check passing 6 of 6 in the lane and 4 of 4
 at the top, and passed flat timing and every own check, with a ``clk_ring``
 port-register spread of 0.1099 ns (runs/release_1_1.rst). It rebuilt byte
 for byte the databases of builds b16 and t16. The kit's extra DRC decks
-pass on the lane's GDS of the run; on the top's, their first run failed
-for want of memory and is to be made again, so release 1.1 is complete
-only once they pass.
+pass on both levels' GDS of the run, each in a run of its own with the
+GDS's checksum the same before and after: the lane's in 863 s, the top's
+by ``make drc-extra`` in 9,951 s (862 rules each, no violation). The top's
+first run of them had failed for want of memory beside the release run's
+top sign-off; the second, made alone, passed.
 
 The first release run, release_1_1 at commit 84f313b, was not a release.
 It met every goal, but once the flat check judged the port registers that

@@ -13,11 +13,12 @@ registers). Slack is sign-off's unless a line says otherwise.
 
 Outcome: both levels pass sign-off at the release bars with every release
 1.1 goal met, and flat timing and every own check pass. The kit's extra DRC
-decks pass on the lane's GDS of the run. On the top's GDS their run failed:
-the kernel stopped one deck's KLayout for want of memory, while the release
-run's top sign-off ran beside it, so the top's extra decks are not passed
-on the release GDS and are to be run again, alone (Extra DRC decks,
-below). The first release run,
+decks pass on both levels' GDS of the run, each in a run of its own with
+the GDS's checksum the same before and after. On the top their first run
+failed: the kernel stopped one deck's KLayout for want of memory while the
+release run's top sign-off ran beside it. Their second run, alone in the
+next session on the same GDS, passed (Extra DRC decks, below). Release 1.1
+is complete with it. The first release run,
 release_1_1 at 84f313b, is not a release; its record is
 ``runs/release_1_1_first_run.rst``.
 
@@ -35,6 +36,8 @@ Runs
    decks         04:53:56 once make backend had ended, beside the release run's sign-off
    lane extra    signoff run signoff/hcu_lane.toml --only drc -j 8, own --out, on the
    decks         release GDS, started 05:39:18 once make signoff had ended
+   top extra     make drc-extra THREADS=6 again in the same clone and build folder, at
+   decks, again  the start of the next session (08:34:57 to 11:20:52), nothing else running
 
 The extra-deck runs read the GDS files that the release run signs off;
 each file's sha256 was taken before its run and checked after it (below).
@@ -139,7 +142,11 @@ check judged them in the release run:
 The lane's clock-tree cells, whose goal is 30,000 um2 at most, are measured
 by the project's area report (``flow/scripts/area_classes.py``, part of make
 backend): 25,204 um2 in 1,170 cells in the routed lane, gates, delay cells
-and dummy loads included (``runs/area_classes_release_1_1.txt``). The top's
+and dummy loads included (``runs/area_classes_release_1_1.txt``). That
+report's "widest fanout 9" for the lane's clock nets at 6_final counts
+antenna diodes as loads: an ``odb`` read of the run's lane ``6_final.odb``,
+made after the run, found three clock-gate branch nets of the record buffer
+at 9, each with 8 clock loads and one ``sg13g2_antennanp``. The top's
 cell area and power are recorded figures (``top_cell_area_um2`` 434,904
 um2, ``top_power_mw`` 120.41 mW), which the record check held to
 runs/signoff.csv.
@@ -243,17 +250,30 @@ The release bars leave the kit's extra DRC rules out at levels of over
                ERROR drc 2 of 3 items passed, 11,270 s: "error run: klayout exited
                with -9: no output" on deck extra0
                make drc-extra ended at 08:01 with exit status 2
+   dinant_hcu  make drc-extra THREADS=6 again, in the same clone and build folder, alone
+   again       on the machine, 08:34:57 to 11:20:52 the next session: signoff run
+               signoff/dinant_hcu.toml --only drc -j 6, own --out, on the release GDS
+               (sha256 48623981...d6e before; sha256sum --check OK after)
+               PASS drc 3 of 3 items passed, 9,951 s: ran 862 KLayout rules;
+               gds/wires 0 shapes missing, gds/cells 0 cells differ; notes: the lanes
+               and the kit's SRAM are black boxes (the lane passed in its own run),
+               density was not checked
+               make drc-extra exit status 0
 
-On the top, deck extra0's KLayout was killed by the kernel's out-of-memory
+On the top's first run, deck extra0's KLayout was killed by the kernel's out-of-memory
 killer at 05:12, with 12.0 GB resident, while the release run's sign-off of
 the top (its main DRC decks and LVS) ran on the same 47 GB machine; its log
 is empty. The other decks ran to their end, the latch-up deck extra4 at
 08:01 after 10,935 s, and their report databases hold no item, but sign-off
 reports the deck item as an error, and an error is not a pass. In run
-release_1_1 the same two runs side by side had passed. The top's extra
-decks are therefore still to be run on the release GDS: ``make drc-extra
-THREADS=6`` in the release clone, with nothing else of size on the
-machine, about 3 h 20 min, in a session of its own start.
+release_1_1 the same two runs side by side had passed.
+
+The second run was made alone, with a watch on the machine's memory once
+a minute: at most 19.5 GB in use (09:02, four KLayout processes of 3.2 to
+4.6 GB and sign-off's own 3.1 GB). Deck extra0 ended after 4,860 s at
+6.3 GB, the latch-up deck extra4 after 9,657 s at 3.3 GB, the last to
+end. Every deck's report database holds no item, and sign-off's
+``report.json`` gives the drc check as pass with its three items.
 
 Neither level's run checked the kit's density rules ("density was not
 checked"), which apply after metal fill. The block carries no metal fill,
@@ -507,9 +527,10 @@ the period for a slack, 0.2 ns).
      - unchanged
    * - extra DRC decks
      - pass at both levels
-     - pass on the lane; the top's run failed (a deck stopped for want of
-       memory), to be run again
-     - the release run's top sign-off ran beside the decks
+     - pass at both levels (the top's in a second run, 9,951 s; its first
+       run failed when a deck ran out of memory)
+     - the first run on the top had the release run's top sign-off beside
+       it
    * - make backend wall time
      - 1 h 46 min
      - 1 h 30 min

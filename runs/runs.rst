@@ -321,7 +321,7 @@ beside this file give the causes and fixes.
      - 0
      - lane +0.053296 ns; top +0.042847 ns; flat +0.0428 ns
      - none
-     - main decks pass at both levels; lane extra decks pass on the same GDS (--only drc, 863 s); top extra decks not passed: make drc-extra failed, deck extra0 killed for want of memory beside the top's sign-off, to be run again; LVS match
+     - main decks pass at both levels; extra decks pass on the same GDS, the lane's by --only drc (863 s), the top's by make drc-extra in a second run, alone (9,951 s; the first failed, deck extra0 killed for want of memory beside the top's sign-off); LVS match
      - lane 61.2%, top 41.4%
    * - gated_root_trial
      - both

@@ -14,13 +14,11 @@ with an empty build folder, gives **SIGNOFF PASS hcu_lane** and **SIGNOFF
 PASS dinant_hcu** (`signoff run --release` at each level, lock check and
 the release 1.1 goals included), with flat timing and every own check
 passing (run release_1_1b, `runs/release_1_1.rst`). The release bars leave
-the kit's extra DRC decks out at levels of over 10,000 cells. They run on
+the kit's extra DRC decks out at levels of over 10,000 cells. They pass on
 both levels' GDS of that run in runs of their own (`--only drc`, each GDS's
-checksum taken before and after). On the lane they pass. On the top, `make
-drc-extra` failed: the kernel stopped one deck for want of memory while the
-release run's top sign-off ran beside it, so **the top's extra decks are
-not yet passed on the release GDS** and are to be run again, alone; see
-Release 1.1. Until they pass, release 1.1 is not complete.
+checksum the same before and after); on the top, `make drc-extra` passed
+in its second run, made alone, after the first had run out of memory
+beside the release run's top sign-off. See Release 1.1.
 
 Release 1.0 is commit 36aa8c0 (run release_1_0), signed off the same way
 with the extra decks passing at both levels, and stays buildable from that
@@ -53,7 +51,7 @@ another.
 | Top cells, power | recorded | 434,904 um2, 120.41 mW (clock 7.12) | 487,415 um2, 145.92 mW (clock 10.94) | sign-off record |
 | Top die area | 16,900,000 um2 (goal 15,500,000) | 15,076,639 um2 (5,491.20 x 2,745.60 um) | 16,608,159 um2 (5,763.36 x 2,881.68 um) | sign-off placement, goals |
 | Top IR drop | 1.5% | 0.059% (0.707 mV) | 0.074% (0.893 mV) | sign-off ir |
-| Top DRC, LVS | clean | 0 violations on the main decks (590 rules); **extra decks not passed**: `make drc-extra` on the same GDS failed, a deck stopped for want of memory, to be run again; LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
+| Top DRC, LVS | clean | 0 violations on the main decks (590 rules); extra decks pass (862 KLayout rules, 0 violations, `make drc-extra` on the same GDS, 9,951 s, second run); LVS match, 11 of 11 items | 0 on the main and extra decks (3 h 30 min); LVS match | sign-off drc, lvs |
 | Flat setup, hold | 0 ns | +0.0362 ns, +0.0428 ns | +0.1278 ns, +0.0518 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_core` | 5.1 ns, 0.6 ns | 4.143 ns, 0.476 ns | 4.135 ns, 0.345 ns | `make flat-timing` |
 | Flat insertion, skew, `clk_ring` | 5.1 ns, 0.6 ns | 2.816 ns, 0.258 ns | 2.658 ns, 0.151 ns | `make flat-timing` |
@@ -65,8 +63,7 @@ another.
 
 Figures come from the runs in `runs/runs.rst` and their records.
 `signoff/pending` is empty: sign-off passes at both levels, and every
-limit and every release 1.1 goal is met. The bold item, the top's extra
-decks on the release GDS, is a run still to be made, not a miss.
+limit and every release 1.1 goal is met.
 
 ## Tools and use
 
@@ -150,11 +147,12 @@ report, a review or a failing test, named in its commit.
   clock wires: on the extraction the ECO found the branches 0.06 to 0.35 ns
   early and delayed them again. The ECO's balance on the extraction is the
   last word (run clean_build, build 4).
-- `make drc-extra` takes 3 h 31 min on the top (run release_1_0; 3 h 21
-  min on run release_1_1's GDS at six threads), most of it in the kit's
-  latch-up deck, which runs on one thread, so it runs outside `make
-  signoff` and CI. A deck takes up to 12 GB: beside the top's sign-off it
-  ran out of memory on 47 GB in run release_1_1b, so it runs alone.
+- `make drc-extra` takes 3 h 31 min on the top (run release_1_0; 2 h 46
+  min on run release_1_1b's GDS at six threads, alone), most of it in the
+  kit's latch-up deck, which runs on one thread, so it runs outside `make
+  signoff` and CI. A deck took up to 12 GB: beside the top's sign-off it
+  ran out of memory on 47 GB in run release_1_1b, so it runs alone (at
+  most 19.5 GB in use in the run alone).
 - Neither level is checked against the kit's density rules, which apply
   after metal fill. The block carries no metal fill, so both are left to
   the chip.
@@ -207,16 +205,18 @@ session: 2 h 7 min, exit status 0 (`runs/release_1_1.rst`). It rebuilt
 byte for byte the databases of builds b16 and t16, which had passed
 sign-off at the release bars in folders of their own. The commits after
 211d178 add only records, documents and the budgets that the run wrote;
-the flow is 211d178's. What the run gives:
+the flow is 211d178's. What is signed off:
 
 | Level | Verdict | Bars | DRC decks |
 |---|---|---|---|
 | `hcu_lane` | SIGNOFF PASS, 29 checks, goals 6 of 6, record 17 of 17 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks pass on the same GDS in a run of their own (862 rules, 0 violations, 863 s) |
-| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4, record 21 of 21 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks: `make drc-extra` on the same GDS failed (deck extra0 killed for want of memory at 05:12, beside the top's sign-off; the other decks' reports hold no item), to be run again |
+| `dinant_hcu` | SIGNOFF PASS, 31 checks, goals 4 of 4, record 21 of 21 | release (`--release`) | main decks in the release run (590 rules, 0 violations); extra decks pass in `make drc-extra` on the same GDS, alone, in the next session (862 rules, 0 violations, 9,951 s); its first run, beside the top's sign-off, failed when the kernel killed deck extra0 for want of memory |
 | flat, own checks | FLAT TIMING PASS, every own check passes | the specification's targets | not applicable |
 
 GDS checksums of the run (`build/signoff/gds.sha256`): lane 1b7842ec...d25,
-top 48623981...d6e. `signoff/pending` is empty.
+top 48623981...d6e, each the same before and after its extra decks.
+`signoff/pending` is empty. The open items are those below and under Known
+weaknesses.
 
 Release 1.1's goals against release 1.0 (run release_1_1b; release 1.0 from
 run release_1_0):
@@ -252,17 +252,11 @@ The means, each with its record:
 | Ties, up to 8 pins within 80 um | both levels; LVS and the antenna check pass | `runs/tie_groups.rst` |
 | Lane tree | grouped leaves (wide ones on `sg13g2_buf_8`), gates moved, single gated roots, balance by subtrees, the ring's port root taken out | `runs/lane_tree_trials.rst`, `runs/release_1_1_first_run.rst` (trials ring1 to ring3) |
 | Top tree | the lane's rules below the trunk and branches; the router keeps 0.30 of Metal3 back | `runs/top_tree_trials.rst` |
-| Repair buffers | reported by purpose; 3,850 of the lane's sg13g2_buf_1 at 6_final are fanout repair, which the fanout limit of 8 asks for, 899 of them on the scan enable | area report |
+| Repair buffers | reported by purpose; 3,851 of the lane's sg13g2_buf_1 at 6_final are fanout repair, which the fanout limit of 8 asks for, 899 of them on the scan enable | area report |
 | Outlines | lane growth factor 1.13 (222 rows); the top follows at 2:1 | specification, Lane outline and Top outline |
 | Builds | b11 to b15, t13, t15; b16, t16 | `runs/release_1_1_builds.rst`, `runs/release_1_1_first_run.rst` |
 
 Open and weak in release 1.1:
-- The top's extra DRC decks are not yet passed on the release GDS (sha256
-  48623981...d6e, in the release run's build folder). `make drc-extra
-  THREADS=6` ran beside the release run's top sign-off and failed: deck
-  extra0's KLayout was killed by the kernel's out-of-memory killer (12.0 GB
-  resident) at 05:12; the other decks' reports hold no item. It is to be
-  run again in the release clone, alone (about 3 h 20 min).
 - The lane's `clk_core` skew, 0.337 ns against its 0.35 ns share, depends
   on the route of a few clock-gate nets. The gated roots stand at the mean
   of their leaves, up to 108 um from their weak `sg13g2_slgcp_1` gates; in
@@ -292,6 +286,10 @@ Open and weak in release 1.1:
   registers with 1.7 ps to spare on `clk_core` (0.2983 ns).
 - The flow's own electrical report counts antenna diodes as fanout loads,
   which sign-off leaves aside; its fanout lines on diode nets are not
-  misses.
+  misses. The area report's "widest fanout" of clock nets counts them too:
+  its 6_final line for the lane in run release_1_1b reads 9, which an
+  `odb` read of that `6_final.odb` found to be three clock-gate branch nets
+  of the record buffer, each with 8 clock loads and one `sg13g2_antennanp`.
+  The report does not yet leave the diodes out.
 - The scan enable's fanout repair is left as `repair_design` builds it:
   899 `sg13g2_buf_1` for 5,037 loads, where about 720 would meet fanout 8.
