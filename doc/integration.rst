@@ -352,9 +352,9 @@ of every run of the top bench.
 
 1. Hold both resets low with both clocks running, then release
    ``rst_ring_n``.
-2. Write the lane settings over the ring with ``all`` writes, and commit
-   them, while ``rst_core_n`` is still low. The core takes the ring side's
-   registers when it leaves reset, committed or not.
+2. Write the lane settings over the ring with ``all`` writes of ``hop`` 1,
+   and commit them, while ``rst_core_n`` is still low. The core takes the
+   ring side's registers when it leaves reset, committed or not.
 3. Release ``rst_core_n``. Each lane fetches its settings and only then
    raises ``rec_in_ready``.
 4. Fill the queue. Write ``FILL_COUNT`` and ``FILL_LEVEL``, write
@@ -397,20 +397,24 @@ command word with ``ring_in_first`` high and two data words, on consecutive
 on ``ring_out`` in the same packet, five cycles after it entered.
 
 Lane settings (``ETA``, the level limits, the scales and ``STEP_EXP``) should
-be written with the ``all`` bit, so every lane gets the same value in one
-pass, and committed with one ``all`` write to ``COMMIT``. Ring writes change
+be written with the ``all`` bit and a ``hop`` of 1, so every lane gets the
+same value in one pass and the top node passes them, and committed with one
+such write to ``COMMIT``. Ring writes change
 only the ring-side registers. The commit sends the whole set to the core,
 and each lane applies it at the next change of ``block_time``, so every
 particle of a block step is corrected with one set. A commit sends the
 ring-side registers as they stand when its transfer starts, so every write
 should be made before the commit that is to carry it. The top's
 ``CONTROL``, ``FILL_COUNT`` and ``FILL_LEVEL`` take effect at their commit,
-and a commit with ``FILL`` set starts one fill.
+and a commit with ``FILL`` set starts one fill, which files with the values
+of the latest commit when it runs.
 
 The host cannot read back which set a lane is using. Ring reads return the
-ring-side registers, and counters come from snapshots that are a few ring
-cycles old. To know that new settings are in use, wait for the commit to
-cross (a few ring cycles) and then for ``BLOCK_TIME`` to change.
+ring-side registers, and counters come from snapshots. At the rated clocks a
+commit reaches the core within 10 ``clk_ring`` cycles of its last word, and
+a counter read returns a snapshot at most 10 ``clk_ring`` cycles old. To
+know that new settings are in use, wait for the commit to cross and then for
+``BLOCK_TIME`` to change.
 
 Scan
 ----

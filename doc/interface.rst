@@ -741,6 +741,10 @@ Filling
 A fill empties every list and files particles 0 to N - 1 in level
 ``FILL_LEVEL`` in index order, where N is ``FILL_COUNT``. It sets T to 0 and
 runs only while the queue is stopped. It takes about one cycle a particle.
+A fill uses ``FILL_COUNT`` and ``FILL_LEVEL`` as the core holds them when it
+runs, and a commit without ``FILL`` made while it waits changes them but does
+not cancel it. A fill clears no counter (``STEPS``, ``ISSUED``, ``INSERTED``
+and the lane counters).
 
 Block steps
 ~~~~~~~~~~~
@@ -801,7 +805,8 @@ south edge. Each node delays the ring by one ``clk_ring`` cycle.
 
 A packet is three words on consecutive cycles: a command word with
 ``first`` high, then the data bits 15:0 and the data bits 31:16, each with
-``first`` low.
+``first`` low. ``ring_in_first`` and ``ring_in_data`` are ignored while
+``ring_in_valid`` is low.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -817,7 +822,9 @@ A packet is three words on consecutive cycles: a command word with
    * - 11
      - ``all``
      - Every lane node takes the packet, whatever its hop. The top node
-       ignores it. Only writes may use it.
+       ignores the bit and takes the packet only when ``hop`` is 0, so an
+       ``all`` write must carry a ``hop`` other than 0. Only writes may use
+       it.
    * - 10
      - ``write``
      - 1 for a write, 0 for a read
@@ -831,7 +838,10 @@ A packet is three words on consecutive cycles: a command word with
 A node that takes a write loads the register from the two data words. A
 node that takes a read replaces the two data words with the register's
 value. Everything else passes unchanged. Reads of an unused address return
-zero, and writes to one are ignored. After a reset a node ignores words
+zero, and writes to one are ignored. A register holds only the bits that
+its row in the tables below gives. Other bits of a write are ignored and
+read as zero, and a signed field reads back without sign extension.
+After a reset a node ignores words
 until it sees ``first`` high, so a packet cut by a reset is lost whole. A
 node in reset drives ``ring_out_valid`` low.
 
@@ -902,7 +912,7 @@ Lane registers
      - bits 7:0, signed, a level 0 step is 2^STEP_EXP
    * - 0x0F
      - ``COMMIT``
-     - write
+     - write, reads return zero
      - none
      - sends the set 0x00 to 0x05 to the core
    * - 0x10
@@ -951,7 +961,7 @@ Top registers
      - bits 3:0
    * - 0x0F
      - ``COMMIT``
-     - write
+     - write, reads return zero
      - none
      - sends the set 0x00 to 0x02 to the core
    * - 0x10
@@ -992,10 +1002,12 @@ synchronizer with a four-phase acknowledge. A reset of the ring side drops
 the request but leaves the transfer registers stable, so the core never
 takes a mixture of sets. Counters reach ``clk_ring`` the same way, from
 snapshot registers in the core that are loaded only while their handshake is
-idle. Ring reads of counters return the last snapshot, which is a few ring
-cycles old. A commit that meets a busy handshake waits, and then sends the
+idle. Ring reads of counters return the last snapshot.
+A commit that meets a busy handshake waits, and then sends the
 ring-side registers as they are when the handshake is free, including writes
-made in the meantime.
+made in the meantime. At the rated clocks a commit reaches the core within
+10 ``clk_ring`` cycles of its last word, and a counter read returns a
+snapshot at most 10 ``clk_ring`` cycles old.
 
 Resets
 ------
@@ -1022,7 +1034,9 @@ given below.
      - The lanes are reset with it. Every list is emptied, T is 0 and the
        counters clear. The particle store must treat outstanding indices as
        lost. The core fetches the ring side's registers again, ``RUN``
-       included, but with every list empty no step starts. The host clears
+       included, but with every list empty no step starts. The fetch starts
+       no fill, except that a commit with ``FILL`` still in transfer at the
+       reset may start one. The host clears
        ``RUN``, fills and sets ``RUN`` again.
    * - ``rst_ring_n`` alone
      - Ring-side registers return to their reset values. The core keeps its
