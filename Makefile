@@ -177,11 +177,55 @@ flat-timing-fails:
 # from the rows in flow/handoff/partition_budgets.toml and the reports of the
 # final runs. BUDGET_OPTIONS names other reports or runs (--path SOURCE=PATH,
 # --run SOURCE=RUN).
+# The boundary check runs first, and the budgets are not written when a
+# boundary does not fit.
 BUDGET_OPTIONS ?=
 .PHONY: budgets
-budgets:
+budgets: budget-boundaries
 	python3 flow/handoff/partition_budgets.py --definition flow/handoff/partition_budgets.toml \
 	  --csv doc/partition_budgets.csv --rst doc/partition_budgets.rst $(BUDGET_OPTIONS)
+
+# Boundary check of the lane's port budgets, in both modes, on the top wiring
+# of the routed top as flow/handoff/top_wires.tcl measures it
+# (flow/handoff/boundaries.toml)
+TOP_WIRES := $(TOP)/reports/top_wires.txt
+BOUNDARY_OUT ?= $(BUILD)/boundaries
+.PHONY: budget-boundaries budget-boundaries-fails
+
+$(TOP_WIRES): $(TOP)/6_final.odb $(TOP)/6_final_slow.spef $(LANE)/views/hcu_lane_slow.lib \
+  flow/handoff/top_wires.tcl constraints/dinant_hcu.sdc
+	$(call stage,dinant_hcu,TOP_WIRES_REPORT=$@ $(OPENROAD) flow/handoff/top_wires.tcl,top_wires)
+	cat $@
+
+budget-boundaries: $(TOP_WIRES)
+	python3 flow/handoff/boundaries.py --wires $(TOP_WIRES)
+
+# With the example wiring of tests/cases/top_wires_example.txt, the check must
+# fail on lane budgets that leave the top no wiring and load every output
+# with 20 fF (tests/cases/boundaries_18ns.toml), and name the boundaries and
+# loads they break, and pass on the committed budgets. A wire report cut
+# short must stop it.
+budget-boundaries-fails:
+	mkdir -p $(BOUNDARY_OUT)
+	head -n 8 tests/cases/top_wires_example.txt > $(BOUNDARY_OUT)/top_wires_cut.txt
+	! python3 flow/handoff/boundaries.py --wires $(BOUNDARY_OUT)/top_wires_cut.txt > $(BOUNDARY_OUT)/cut.log 2>&1
+	grep -q "^BOUNDARIES ERROR: .* no total line" $(BOUNDARY_OUT)/cut.log
+	! python3 flow/handoff/boundaries.py --lane tests/cases/boundaries_18ns.toml \
+	  --wires tests/cases/top_wires_example.txt > $(BOUNDARY_OUT)/no_wiring.log 2>&1
+	grep "^fail" $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +ring_hop +func " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +ring_exit +func " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +scan_core_in +func " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +scan_ring_out +func " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +reset_core +func " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +records_in +shift " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +ring_out +20.0 fF " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +queue_out +20.0 fF " $(BOUNDARY_OUT)/no_wiring.log
+	grep -Eq "^fail +reset_ring +shift " $(BOUNDARY_OUT)/no_wiring.log
+	grep -q "^BOUNDARIES FAIL: " $(BOUNDARY_OUT)/no_wiring.log
+	python3 flow/handoff/boundaries.py --wires tests/cases/top_wires_example.txt > $(BOUNDARY_OUT)/example.log 2>&1 \
+	  || { cat $(BOUNDARY_OUT)/example.log; exit 1; }
+	grep -q "^BOUNDARIES PASS: " $(BOUNDARY_OUT)/example.log
 
 # Release sign-off from a clean checkout: both levels of the base to GDS, the
 # ECO lane made from the base lane's routed database and the ECO top on it,

@@ -1517,16 +1517,69 @@ budget is given in the Dinant-HCU interface, Ports.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The lane's budgets follow from the top's. A record stream crosses the top's
-north margin on one wire and a port buffer, so the lane gets 0.5 ns more
-than the top port, 5.0 ns outside the lane, which leaves it 4.7 ns after the
-0.3 ns setup uncertainty. The insertion and block-time ports are registered
-at both ends, and the top side takes 7 ns of the period because it crosses
-the bank band and fans ``ins_ready`` and ``block_time`` out to four lanes,
-which leaves 3 ns for the lane side. The ring and scan ports keep the top's
-budgets, because the lanes' ring and scan ports reach the top's ports or the
-next lane directly. Minimum delays are 0 ns everywhere, and the lane is
-driven and loaded as the top's ports are. These budgets are set in
+The lane's budgets follow from the top's, and each leaves the other side of
+its boundary its own share and the top's wiring in between. At a boundary
+the lane side takes the period less the 0.3 ns setup uncertainty and its
+budget, a top port takes its own budget, and the two, with the top's wire and
+a clock offset of 0.08 ns, must fit in the period less the uncertainty. The
+offset is the spread allowed between the four lane clock pins. It bounds the
+difference between the two levels' mean register arrivals, because the top
+balances its registers to the lane pins plus the lane's published latency.
+
+A record stream crosses the top's north margin on one wire and a port buffer,
+so the lane gets 0.5 ns more than the top port for the wire and the offset,
+5.0 ns outside the lane against the top's 4.5 ns and 18.5 ns in the shift
+mode against 18 ns. The
+ring hop from one lane to the next is one 40 ns ``clk_ring`` period, shared
+as 19 ns outside the receiving lane's ``ring_in`` pins and 21 ns outside the
+sending lane's ``ring_out`` pins. The two lanes then take 20.7 and 18.7 ns,
+which leaves 0.3 ns for the 40.32 um channel and the offset. Lane 3's ring
+output drives the top's ``ring_out`` ports on the west edge, about 5.4 mm
+away, and its 21 ns hold the top port's 18 ns and up to 3.0 ns of top wiring
+less the offset. The scan and test pins of every lane reach the west-edge
+ports over the top's wiring too, so they get the top port's 45% and 2.5 ns
+for the wiring and the offset, which makes 7.0 ns on ``clk_core`` in the
+func mode and 20.5 ns on ``clk_ring`` and in the shift mode. The resets are bounded by
+``set_max_delay`` at both levels, 10 ns from the top's ports and 7.5 ns from
+the lane pins, which leaves 2.5 ns for the wiring. In the shift mode they are
+ordinary inputs, at 20.5 ns like the scan pins. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes at both levels, so no
+path through them is timed and their budgets only constrain the inputs. The
+top's scan-enable tree reaches the lane pins more than 2.5 ns after its
+port, and the time that ``scan_en`` needs to settle between shift and
+capture is the tester's (Known weaknesses). Minimum delays are 0 ns
+everywhere.
+
+Every input is driven by ``sg13g2_buf_2``, as the top's ports are. The
+record outputs drive 20 fF, as at the top's ports, since the top joins them
+to its ports over the north margin alone. The other outputs drive the top's
+wiring: the ring exits and the scan outputs 0.35 pF, the insertion outputs
+0.45 pF. The lane's timing views carry these loads as the outputs'
+``max_capacitance`` (``flow/views.tcl``), so the top's repair buffers each
+such net to stay within it and the top's sign-off checks it, and the lane's
+own timing of those outputs holds in the top.
+
+The insertion and block-time ports are registered at both ends, and the top
+side takes 7 ns of the period because it crosses the bank band and fans
+``ins_ready`` and ``block_time`` out to four lanes, which leaves 3 ns for the
+lane side. These ports and lane 0's ring input, which the top's ring node
+drives, meet top registers, so the top's own sign-off times those paths
+whole with the lane's timing views and they are no budget boundary.
+
+The boundary check, ``make budget-boundaries``, proves every boundary in
+both modes from the measured wires of the routed top.
+``flow/handoff/top_wires.tcl`` times each connection from its driving pin to
+its receiving pin over the top's nets and repeaters, at the slow corner with
+the top's extraction and derates, and ``flow/handoff/boundaries.py`` holds
+the worst wire of each group against the boundaries listed in
+``flow/handoff/boundaries.toml``, with both levels' budgets as their
+sign-off configurations bind them. It lists ``scan_en`` and ``test_mode``
+as held once it has found their case analysis in both levels' SDCs, and it
+holds each lane output's load budget against the most that the routed top
+joins to it, pins and extracted wire. ``make budgets`` runs the check first
+and refuses to write the table when a boundary or a load does not fit.
+``make budget-boundaries-fails`` shows it failing on lane budgets that leave
+the top no wiring and load every output with 20 fF. The budgets are set in
 ``constraints/hcu_lane.sdc`` and ``constraints/hcu_lane_shift.sdc`` and held
 to the limits by the lane's sign-off ``sdc`` check.
 

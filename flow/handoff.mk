@@ -50,7 +50,7 @@ $(HANDOFF)/%.lef: $(BUILD)/%/6_final.odb flow/handoff/abstract.tcl
 
 # Timing models, one session for each corner
 # The top's model takes the lane's delivered model of the same corner.
-$(HANDOFF)/hcu_lane_%.lib: $(LANE)/6_final.odb $(HANDOFF)/hcu_lane_%.spef flow/handoff/liberty.tcl
+$(HANDOFF)/hcu_lane_%.lib: $(LANE)/6_final.odb $(HANDOFF)/hcu_lane_%.spef flow/handoff/liberty.tcl flow/scripts/output_loads.tcl
 	$(call handoff_begin,openroad flow/handoff/liberty.tcl on $< with hcu_lane_$*.spef at $*)
 	$(call handoff_step,FLOW_LEVEL=hcu_lane FLOW_OUT=$(LANE) HANDOFF_CORNER=$* HANDOFF_FILE=$@.part \
 	  HANDOFF_SPEF=$(HANDOFF)/hcu_lane_$*.spef $(OPENROAD) flow/handoff/liberty.tcl)

@@ -30,6 +30,39 @@ if {$view eq "lef"} {
   set model $out/views/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 
+  # Output load budgets
+  # The outputs that drive the top's wiring carry their SDC load as the
+  # view's max_capacitance, so that the top's repair keeps each of those nets
+  # within the lane's budget and the top's sign-off checks it. The record
+  # outputs, loaded with 20 fF as at the top's ports, carry none: the top
+  # joins them to its ports over the north margin alone, which the boundary
+  # check holds (flow/handoff/boundaries.py).
+  set limits {}
+  set sdc_file [open constraints/$level.sdc]
+  foreach line [split [read $sdc_file] \n] {
+    if {[regexp {^set_load\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> value names] && $value > 0.020} {
+      foreach port [get_ports $names] {
+        dict set limits [get_name $port] $value
+      }
+    }
+  }
+  close $sdc_file
+  if {![dict size $limits]} {
+    error "constraints/$level.sdc: no output load above 20 fF"
+  }
+  set model_file [open $model]
+  set text [read $model_file]
+  close $model_file
+  dict for {port value} $limits {
+    set pattern "(pin\\(\"[string map {[ \\[ ] \\]} $port]\"\\) \\\u007b\\s*direction : output;)"
+    if {[regsub $pattern $text "\\1\n      max_capacitance : $value;" text] != 1} {
+      error "$model: output pin $port not found once"
+    }
+  }
+  set model_file [open $model w]
+  puts -nonewline $model_file $text
+  close $model_file
+
   # The lane's published clock latencies, the mean arrival at its registers
   # at the slow corner for each clock, which the top's trees balance to
   if {$view eq "slow" && [info exists ::clock_tree_built]} {

@@ -24,7 +24,9 @@ sdc = ["constraints/hcu_lane.sdc"]
 name = "shift"
 sdc = ["constraints/hcu_lane_shift.sdc"]
 
-# Lane port budgets, derived from the top's in the lane SDC
+# Lane port budgets, as set in the lane SDCs (specification, Partition
+# budgets): each leaves the other side of its boundary its share and the
+# top's wiring. The first entry that names a port binds.
 [[timing.port]]
 name = ["rec_in*", "rec_out*"]
 modes = ["func"]
@@ -39,21 +41,48 @@ output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = ["ring_*"]
-modes = ["func"]
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
+input_ns = [0.0, 19.0]
+output_ns = [0.0, 21.0]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in[2]", "scan_out[2]"]
 modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_ns = [0.0, 20.5]
+output_ns = [0.0, 20.5]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["rec_in*", "rec_out*"]
+modes = ["shift"]
+input_ns = [0.0, 18.5]
+output_ns = [0.0, 18.5]
+
+[[timing.port]]
+name = ["scan_*", "test_mode", "rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 20.5]
+output_ns = [0.0, 20.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# Outputs that drive the top's wiring, loaded above the most that the routed
+# top gives them
+[[timing.port]]
+name = ["ring_out_*", "scan_out*"]
+load_ff = 350.0
+
+[[timing.port]]
+name = ["ins_valid", "ins_index*", "ins_level*"]
+load_ff = 450.0
 
 [[timing.port]]
 name = ["*"]

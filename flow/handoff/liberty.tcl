@@ -26,6 +26,10 @@ if {[info exists lane_folder]} {
 
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name ${level}_$view_corner -cell_name $level $model
+if {$level eq "hcu_lane"} {
+  source flow/scripts/output_loads.tcl
+  add_output_load_limits $model constraints/hcu_lane.sdc
+}
 
 # The lane's clock latencies at its registers, as the lane publishes it, so that
 # the hand-off can hold the published figure to the delivered model
