@@ -31,16 +31,26 @@ $(ECO_LANE)/1_synth.v: $(ECO_LANE)/stamps/1_synth
 	cat $(ECO_LANE)/reports/synth_size.txt
 
 # The ECO stage: mapping onto spare cells, the route of the ECO's nets with
-# every other net held, and their splice into the mapped database
+# every other net held, and their splice into the mapped database. Where the
+# route leaves violations at spare gates, it lists them, and the mapping is
+# made again without them, up to four attempts.
 $(ECO_LANE)/stamps/5_eco: FORCE
 	@flow/scripts/stamp.sh $@ flow/eco_lane/map.tcl flow/eco_lane/route.tcl flow/eco_lane/splice.tcl \
 	  flow/eco_lane/wires.tcl flow/scripts/load.tcl flow/scripts/kit.tcl flow/scripts/routing.tcl \
 	  flow/hcu_lane/config.tcl rtl/hcu_pkg.sv
 
 $(ECO_LANE)/5_eco.odb: $(LANE)/6_final.odb $(ECO_LANE)/stamps/5_eco
-	$(call eco_stage,$(OPENROAD) flow/eco_lane/map.tcl,5_eco_map)
-	cat $(ECO_LANE)/reports/eco_mapping.txt
-	$(call eco_stage,$(OPENROAD) flow/eco_lane/route.tcl,5_eco_route)
+	mkdir -p $(ECO_LANE)/reports
+	rm -f $(ECO_LANE)/reports/eco_spares_blocked.txt
+	for attempt in 1 2 3 4; do \
+	  $(call eco_stage,$(OPENROAD) flow/eco_lane/map.tcl,5_eco_map); \
+	  cat $(ECO_LANE)/reports/eco_mapping.txt; \
+	  blocked=$$(cat $(ECO_LANE)/reports/eco_spares_blocked.txt 2>/dev/null | wc -l); \
+	  FLOW_LEVEL=hcu_lane FLOW_OUT=$(ECO_LANE) $(OPENROAD) flow/eco_lane/route.tcl \
+	    > $(ECO_LANE)/logs/5_eco_route_$$attempt.log 2>&1 && break; \
+	  tail -5 $(ECO_LANE)/logs/5_eco_route_$$attempt.log; \
+	  test $$attempt -lt 4 && test $$(cat $(ECO_LANE)/reports/eco_spares_blocked.txt 2>/dev/null | wc -l) -gt $$blocked || exit 1; \
+	done
 	$(call eco_stage,$(OPENROAD) flow/eco_lane/splice.tcl,5_eco_splice)
 
 # Final database, DEF, netlist, parasitics and reports, as for the base lane

@@ -1,7 +1,7 @@
 # Lane ECO, first session: the release 1.2 change mapped onto spare cells
 # A beat 0 always starts a record (specification, release 1.2). The new
 # next-state logic of three port-stage registers is built gate by gate from
-# spare cells of the two islands nearest the port stage, on nets found by
+# spare cells of the islands nearest the port stage, on nets found by
 # register and port names. The registers' D pins move to the new nets, and
 # no base cell is added, moved, resized or removed.
 set ::clock_tree_built 1
@@ -192,8 +192,10 @@ set signals [dict create \
 #   kept[0]        <= kept_next | restart
 #   expect_beat[0] <= expect_next[0] | restart
 #   rec_in_ready   <= restart ? config_ready & !busy[1] : ready_next
-# The old next state of the ready flag comes late, from the input port
-# through the beat check, so it passes only the final mux.
+# The old next states come late, from the input port through the beat
+# check, so each passes only an inverter and the final NAND2 or mux. The ORs
+# are NAND2s of inverted terms, since the islands' A21OIs near the port
+# stage have pins under other nets' wires.
 set gates {
   eco_accept_n        nand2 {A valid B ready}
   eco_beat_low_zero   nor2  {A beat0 B beat1}
@@ -201,11 +203,11 @@ set gates {
   eco_last_free       nor2  {A busy_last0 B busy_last1}
   eco_accept_free_n   nand2 {A eco_accept_zero B eco_last_free}
   eco_accept_free     inv   {A eco_accept_free_n}
-  eco_kept_next_n     a21oi {A1 eco_beat_low_zero A2 eco_accept_free B1 kept_next}
-  eco_kept_next       inv   {A eco_kept_next_n}
-  eco_expect_next_n   a21oi {A1 eco_beat_low_zero A2 eco_accept_free B1 expect_next}
-  eco_expect_next     inv   {A eco_expect_next_n}
   eco_restart_n       nand2 {A eco_beat_low_zero B eco_accept_free}
+  eco_kept_old_n      inv   {A kept_next}
+  eco_kept_next       nand2 {A eco_kept_old_n B eco_restart_n}
+  eco_expect_old_n    inv   {A expect_next}
+  eco_expect_next     nand2 {A eco_expect_old_n B eco_restart_n}
   eco_start_ready     nor2  {A config_ready_n B busy1}
   eco_ready_next      mux2  {S eco_restart_n A0 eco_start_ready A1 ready_next}
 }
@@ -265,16 +267,19 @@ set ranked [lsort -integer -index 0 $ranked]
 
 # Pin access
 # The base's through routes may cover a spare's pins on Metal2, and the held
-# route cannot move them: in the release 1.2 base lane, 35 of the 70 Metal2
-# tracks over the island nearest the port stage carry other nets, and the
-# ECO route left shorts at its pins. A spare gate is taken only where each
-# of its pins has a Metal2 track over it that no other net's wire takes
-# within a micron of the pin. The islands' own ties are left out, since the ties of
-# the pins taken go.
+# route cannot move them. The detailed router takes a pin's access points
+# from one master and orientation for every instance, and on a pin that a
+# through route covers it kept an access point under that route and left a
+# short (sg13g2_nand2_1 outputs in islands 24 and 31). A spare gate is
+# therefore taken only where no other net's Metal2, wire or via pad, comes
+# within a via pad and spacing of any Metal2 track over any of its pins'
+# shapes. The islands' own ties are left out, since the ties of the pins
+# taken go. Spares that pass this and still leave violations are passed
+# over in the next attempt (eco/eco_stage.mk).
 set tech [[ord::get_db] getTech]
 set metal2 [$tech findLayer Metal2]
 set track_xs [[$block findTrackGrid $metal2] getGridX]
-set near_islands [lrange $ranked 0 5]
+set near_islands [lrange $ranked 0 7]
 set regions [dict create]
 foreach entry $near_islands {
   set island [lindex $entry 1]
@@ -289,35 +294,74 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" || [string match spare_*_tie_* [$net getName]]} continue
   foreach shape [wire_shapes [$net getWire]] {
     lassign $shape kind layer x0 y0 x1 y1
-    if {$kind eq "via" || $layer ne $metal2} continue
-    dict for {island region} $regions {
-      lassign $region a0 b0 a1 b1
-      if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-        dict lappend covers $island [list $x0 $y0 $x1 $y1]
+    set pieces {}
+    if {$kind eq "via"} {
+      foreach via_box [$layer getBoxes] {
+        if {[$via_box getTechLayer] eq $metal2} {
+          lappend pieces [list [expr {$x0 + [$via_box xMin]}] [expr {$y0 + [$via_box yMin]}] \
+            [expr {$x0 + [$via_box xMax]}] [expr {$y0 + [$via_box yMax]}]]
+        }
+      }
+    } elseif {$layer eq $metal2} {
+      lappend pieces [list $x0 $y0 $x1 $y1]
+    }
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      dict for {island region} $regions {
+        lassign $region a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          dict lappend covers $island $piece
+        }
       }
     }
   }
 }
-set clearance [expr {round(0.31 * $dbu)}]
-set reach [expr {round(1.0 * $dbu)}]
-proc pin_open {iterm boxes} {
-  global track_xs clearance reach
-  set pin [$iterm getBBox]
-  foreach x $track_xs {
-    if {$x < [$pin xMin] || $x > [$pin xMax]} continue
-    set open 1
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x0 < $x + $clearance && $x1 > $x - $clearance && $y0 < [$pin yMax] + $reach && $y1 > [$pin yMin] - $reach} {
-        set open 0
-        break
+
+# A pin's shapes in the core's coordinates
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      switch -- [$inst getOrient] {
+        R0 {lappend shapes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+        MX {lappend shapes [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+        MY {lappend shapes [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+        R180 {lappend shapes [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+        default {error "ECO map: [$inst getName] has orientation [$inst getOrient]"}
       }
     }
-    if {$open} {
-      return 1
+  }
+  return $shapes
+}
+
+# A Via1 pad is 0.29 um at most and Metal2 spacing 0.21 um, so a wire on the
+# next track, 0.48 um over, leaves the pad room.
+set side_clearance [expr {round(0.36 * $dbu)}]
+set end_clearance [expr {round(0.45 * $dbu)}]
+proc pin_open {iterm boxes} {
+  global track_xs side_clearance end_clearance
+  foreach shape [pin_shapes $iterm] {
+    lassign $shape p0 q0 p1 q1
+    set xs [lmap x $track_xs {expr {$x >= $p0 && $x <= $p1 ? $x : [continue]}}]
+    if {![llength $xs]} {
+      set xs [list [expr {($p0 + $p1) / 2}]]
+    }
+    foreach x $xs {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $x + $side_clearance && $x1 > $x - $side_clearance && $y0 < $q1 + $end_clearance && $y1 > $q0 - $end_clearance} {
+          return 0
+        }
+      }
     }
   }
-  return 0
+  return 1
 }
 proc is_open {inst boxes} {
   foreach iterm [$inst getITerms] {
@@ -328,95 +372,124 @@ proc is_open {inst boxes} {
   return 1
 }
 
-# The two nearest islands, or more where their open spares fall short of
-# the change's gates
-set needed [dict create]
-foreach {output kind pins} $gates {
-  dict incr needed $kind
-}
-set free [dict create]
-set chosen {}
+# Open spares of the islands near the port stage
+# Spares at which an earlier route attempt left violations count as covered.
+set open [dict create]
 set blocked {}
+set route_blocked {}
+if {[file exists $out/reports/eco_spares_blocked.txt]} {
+  set blocked_file [open $out/reports/eco_spares_blocked.txt]
+  set route_blocked [split [string trim [read $blocked_file]] \n]
+  close $blocked_file
+}
+# A spare's tie nets are routed again to every pin that they keep, among the
+# held wires, so a spare on a tie with a covered pin is passed over too.
+proc ties_open {inst boxes} {
+  foreach iterm [$inst getITerms] {
+    set tie [$iterm getNet]
+    if {![$iterm isInputSignal] || $tie eq "NULL"} continue
+    foreach tie_iterm [$tie getITerms] {
+      if {![pin_open $tie_iterm $boxes]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 foreach entry $near_islands {
   lassign $entry - island
   set boxes [expr {[dict exists $covers $island] ? [dict get $covers $island] : {}}]
   foreach member [dict get $islands $island] {
     lassign $member kind inst
     if {![is_free $inst]} continue
-    if {![is_open $inst $boxes]} {
+    if {![is_open $inst $boxes] || ![ties_open $inst $boxes] || [$inst getName] in $route_blocked} {
       lappend blocked [$inst getName]
       continue
     }
-    set spares [expr {[dict exists $free $island $kind] ? [dict get $free $island $kind] : {}}]
-    dict set free $island $kind [linsert $spares end $inst]
+    set spares [expr {[dict exists $open $island $kind] ? [dict get $open $island $kind] : {}}]
+    dict set open $island $kind [linsert $spares end $inst]
   }
-  lappend chosen $entry
-  set short 0
-  dict for {kind count} $needed {
-    set have 0
-    foreach picked $chosen {
-      set island [lindex $picked 1]
-      if {[dict exists $free $island $kind]} {
-        incr have [llength [dict get $free $island $kind]]
-      }
-    }
-    if {$have < $count} {
-      set short 1
-    }
-  }
-  if {[llength $chosen] >= 2 && !$short} break
 }
 
 # Spare gates
-# Each gate goes to the island, of those chosen, with an open spare of its
-# kind and the least wiring: the distance to its inputs' nearest pins or the
-# islands of the gates that make them, and to the register that it feeds.
+# Each gate goes to the island with an open spare of its kind and the least
+# wiring: the distance to its inputs' nearest pins or the islands of the
+# gates that make them, and to the register that it feeds. The registers'
+# old next states come late, from the input ports, so their distances and
+# the registers' count late_weight times. The inverter is
+# the smallest spare and the one most often covered, so a NAND2 with both
+# inputs joined serves as one too. The two nearest islands are taken, or
+# more where their open spares fall short.
+set alternatives {inv {nand2 {A B}}}
+set late_weight 3
+set late_signals {expect_next kept_next ready_next}
 proc distance {x y point} {
   return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
 }
-set placed [dict create]
-set assignment {}
-foreach {output kind pins} $gates {
-  set best ""
-  foreach entry $chosen {
-    lassign $entry - island x y
-    if {![dict exists $free $island $kind] || ![llength [dict get $free $island $kind]]} continue
-    set cost 0
-    foreach {pin signal} $pins {
-      if {[dict exists $placed $signal]} {
-        incr cost [distance $x $y [dict get $placed $signal]]
-      } else {
-        set nearest ""
-        foreach iterm [[dict get $signals $signal] getITerms] {
-          set length [distance $x $y [centre [$iterm getInst]]]
-          if {$nearest eq "" || $length < $nearest} {
-            set nearest $length
+proc assign_gates {chosen} {
+  global gates open alternatives signals register_inputs late_weight late_signals
+  set free $open
+  set placed [dict create]
+  set assignment {}
+  foreach {output kind pins} $gates {
+    set options [list $kind $pins]
+    if {[dict exists $alternatives $kind]} {
+      lassign [dict get $alternatives $kind] other joined
+      lappend options $other [concat {*}[lmap pin $joined {list $pin [lindex $pins 1]}]]
+    }
+    set best ""
+    foreach entry $chosen {
+      lassign $entry - island x y
+      set cost 0
+      foreach {pin signal} $pins {
+        if {[dict exists $placed $signal]} {
+          incr cost [distance $x $y [dict get $placed $signal]]
+        } else {
+          set nearest ""
+          foreach iterm [[dict get $signals $signal] getITerms] {
+            set length [distance $x $y [centre [$iterm getInst]]]
+            if {$nearest eq "" || $length < $nearest} {
+              set nearest $length
+            }
           }
+          incr cost [expr {($signal in $late_signals ? $late_weight : 1) * $nearest}]
         }
-        incr cost $nearest
+      }
+      foreach {register signal} $register_inputs {
+        if {$signal eq $output} {
+          incr cost [expr {$late_weight * [distance $x $y [centre $register]]}]
+        }
+      }
+      foreach {spare_kind spare_pins} $options {
+        if {![dict exists $free $island $spare_kind] || ![llength [dict get $free $island $spare_kind]]} continue
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $island $x $y $spare_kind $spare_pins]
+        }
+        break
       }
     }
-    foreach {register signal} $register_inputs {
-      if {$signal eq $output} {
-        incr cost [distance $x $y [centre $register]]
-      }
+    if {$best eq ""} {
+      return ""
     }
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $island $x $y]
-    }
+    lassign $best - island x y spare_kind spare_pins
+    set spares [dict get $free $island $spare_kind]
+    dict set free $island $spare_kind [lrange $spares 1 end]
+    dict set placed $output [list $x $y]
+    lappend assignment $output [lindex $spares 0] $spare_pins $kind
   }
-  if {$best eq ""} {
-    error "ECO map: no free $kind in islands [lmap entry $chosen {lindex $entry 1}]"
-  }
-  lassign $best - island x y
-  set spares [dict get $free $island $kind]
-  dict set free $island $kind [lrange $spares 1 end]
-  dict set placed $output [list $x $y]
-  lappend assignment $output [lindex $spares 0] $pins
+  return $assignment
+}
+for {set count 2} {$count <= [llength $near_islands]} {incr count} {
+  set chosen [lrange $near_islands 0 [expr {$count - 1}]]
+  set assignment [assign_gates $chosen]
+  if {[llength $assignment]} break
+}
+if {![llength $assignment]} {
+  error "ECO map: the open spares of islands [lmap entry $near_islands {lindex $entry 1}] fall short of the change"
 }
 
 # New nets
-foreach {output inst pins} $assignment {
+foreach {output inst pins function} $assignment {
   set net [odb::dbNet_create $block $output]
   $net setSigType SIGNAL
   dict set signals $output $net
@@ -427,7 +500,7 @@ foreach {output inst pins} $assignment {
 # are moved, so both are freed for the change and held again after it.
 set touched_ties [dict create]
 set loads_added [dict create]
-foreach {output inst pins} $assignment {
+foreach {output inst pins function} $assignment {
   $inst setDoNotTouch 0
   foreach {pin signal} $pins {
     set iterm [$inst findITerm $pin]
@@ -459,7 +532,7 @@ proc upper_layers {net} {
   return [lmap layer [dict keys [wire_layers $net]] {expr {$layer in {Metal1 Via1 Metal2 Via2 Metal3} ? [continue] : $layer}}]
 }
 set rerouted {}
-foreach {output inst pins} $assignment {
+foreach {output inst pins function} $assignment {
   lappend rerouted [dict get $signals $output]
 }
 foreach name {expect_next kept_next ready_next} {
@@ -489,7 +562,7 @@ close $net_file
 # Mapping report
 set report [open $out/reports/eco_mapping.txt w]
 puts $report [format "%d nets with setup slack below %.2f ns held with a margin" [llength [lsort -unique $critical]] $critical_slack]
-puts $report [format "spare gates passed over for pins under other nets' Metal2: %s" [expr {[llength $blocked] ? [join $blocked] : "none"}]]
+puts $report [format "spare gates passed over for pins, or pins on their ties, under other nets' Metal2: %s" [expr {[llength $blocked] ? [join $blocked] : "none"}]]
 puts $report [format "port stage %s, registers' centre %.2f %.2f um" $stage [expr {double($stage_x) / $dbu}] [expr {double($stage_y) / $dbu}]]
 foreach entry $chosen {
   lassign $entry distance island x y
@@ -497,10 +570,10 @@ foreach entry $chosen {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
 }
 puts $report ""
-puts $report [format "%-20s %-16s %-32s %s" spare cell inputs output]
-foreach {output inst pins} $assignment {
+puts $report [format "%-20s %-16s %-8s %-32s %s" spare cell function inputs output]
+foreach {output inst pins function} $assignment {
   set inputs [join [lmap {pin signal} $pins {format "%s=%s" $pin [plain_name [[dict get $signals $signal] getName]]}] " "]
-  puts $report [format "%-20s %-16s %-32s %s" [$inst getName] [[$inst getMaster] getName] $inputs $output]
+  puts $report [format "%-20s %-16s %-8s %-32s %s" [$inst getName] [[$inst getMaster] getName] $function $inputs $output]
 }
 puts $report ""
 foreach {register signal} $register_inputs {

@@ -184,11 +184,15 @@ proc wire_shapes {wire} {
 }
 
 # Shapes as special wiring of a net
+# The detailed router reads a special box of shape type NONE as a path of
+# the box's narrow width and extends it by half that width at both ends, so
+# a held wire would stand 0.1 um longer on Metal2 than drawn and block the
+# track beside its end. Boxes of any other shape type are read as drawn.
 proc add_special_wiring {net shapes} {
   set swire [odb::dbSWire_create $net ROUTED]
   foreach shape $shapes {
     set arguments [lassign $shape kind]
-    odb::dbSBox_create $swire {*}$arguments NONE
+    odb::dbSBox_create $swire {*}$arguments [expr {$kind eq "via" ? "NONE" : "COREWIRE"}]
   }
 }
 
