@@ -2114,6 +2114,16 @@ Known weaknesses
   changes it, so that a beat 0 starts a new record except in the two
   cycles that its interface text gives (Release 1.2). The base design of
   release 1.2 keeps the behaviour.
+* ``scan_en`` and ``test_mode`` are held by case analysis in both
+  signed-off modes at both levels, so no path through them is timed. The
+  top's scan-enable tree reaches the lane pins about 4.5 ns after its port
+  (run lane_budgets), and the time that ``scan_en`` needs to settle between
+  shift and capture is left to the tester (Partition budgets).
+* The lane's budgets drive its inputs with ``sg13g2_buf_2``. Over the top's
+  wiring the scan inputs and resets reach the lane pins with transitions of
+  up to about 1.4 ns (run lane_budgets), so the first stage behind those
+  pins is slower in the top than in the lane's own sign-off. Flat timing
+  times the real transitions.
 * The overflow-to-infinity branches of the FP32 adder and of 2A and 6w in
   the corrector serve no record within the specification. A record that
   overflows there carries an infinite operand into the next operation,
@@ -2278,11 +2288,13 @@ for the ECO, at both levels and flat.
 Base design
 ~~~~~~~~~~~
 
-The base is release 1.1's design with the islands: 55 in the lane and 37 at
-the top. The lane keeps release 1.1's die, now at 62.0% utilization, and
-stays under its goals (build b17, runs/release_1_2_base.rst): 661,944 um2 of
-cells, 25,282 um2 of clock tree, 26.165 mW, 1,114,049 um2 of die. The
-top's die is release 1.1's, 15,076,639 um2.
+The base is release 1.1's design with the islands, 55 in the lane and 37 at
+the top, and with the lane port budgets of Partition budgets. The lane
+keeps release 1.1's die, now at 62.1% utilization, and stays under its
+goals (build b19, runs/lane_budgets.rst): 662,869 um2 of cells, 25,282 um2
+of clock tree, 26.263 mW, 1,114,049 um2 of die. The top's die is release
+1.1's, 15,076,639 um2. Build b17 (runs/release_1_2_base.rst) was the base
+at the earlier lane budgets.
 
 The change
 ~~~~~~~~~~
@@ -2344,12 +2356,14 @@ The ECO changes the masks of Metal1 to Metal3 and of Via1 and Via2. The
 top's database is the base top's, unchanged on every layer; only its GDS
 is streamed again with the ECO lane's layout (``eco/eco_top.mk``).
 
-The stage is not yet complete. Its mapping takes 13 gates of islands 24
-and 31, about 100 um from the port stage's registers, in the lane of build
-b17, but the route of the ECO's 29 nets among the held wiring still ends
-with 12 to 58 shorts and spacing faults on Metal2, where the base's wires
-cover the gates' pins, so no ECO lane has been
-signed off yet (Dinant-HCU README, Release 1.2, and runs/eco_stage.rst).
+The stage is not yet complete. The mapping takes a spare gate only where
+no other net's Metal2 comes near any track over its pins. On the lane of
+build b18, whose layout is build b17's, the stage routes clean with every
+ECO figure within its bound, but its 13 gates lie in seven islands 100 to
+310 um from the port stage and the ECO lane misses setup by 1.73 ns, so no
+ECO lane has been signed off yet (runs/eco_stage.rst). The base route
+covers the nearest islands' pins with other nets' Metal2; a base route that
+keeps Metal2 over the islands' pins free is the fix left.
 
 Targets
 ~~~~~~~
@@ -2363,23 +2377,24 @@ Targets
    * - spare cells, each level
      - 1% to 1.5% of standard-cell area; lane registers within about
        110 um of an island, top islands over the register regions
-     - lane 1.35%, 108.9 um; top 1.39%, every register within 212.0 um
-       (build b17)
+     - lane 1.34%, 108.9 um; top 1.39%, every register within 212.0 um
+       (build b19)
    * - ECO on the lane: base cells added, moved, resized or removed
      - 0
-     - 0 by the mapping; not yet signed off
+     - 0 on build b18's lane; not yet signed off
    * - ECO on the lane: layers changed
      - Metal1 to Metal3, Via1 and Via2 at most
-     - not yet routed clean
+     - Metal1 to Metal3, Via1 and Via2 on build b18's lane
    * - ECO on the lane: nets rerouted
      - only the ECO's own nets, and no clock net
-     - 29 ECO nets, 9 of them extensions of base nets (mapping); not yet routed clean
+     - 33 nets on build b18's lane (13 new, 3 D nets, 9 extended, 8 spare
+       ties), no clock net
    * - ECO lane against base lane
      - published latency and port-register window equal
-     - not yet measured
+     - equal on build b18's lane; that ECO lane misses setup by 1.73 ns
    * - cut-record test, 60 cases in a sustained stream
      - passes on the patched RTL and on the ECO lane's netlist
      - passes on the patched RTL; the ECO netlist not yet built
    * - ECO levels
      - SIGNOFF PASS at the release bars, extra DRC decks, flat timing
-     - not yet run; the base passes at both levels (build b17)
+     - not yet run; the base passes at both levels (build b19)

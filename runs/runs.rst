@@ -369,3 +369,41 @@ beside this file give the causes and fixes.
      - not applicable
      - router faults on Metal2 over island 24
      - not applicable
+   * - lane_budgets, build b18
+     - both
+     - ab11d0b with the delay budgets of 9d672c3
+     - GDS at both levels; lane SIGNOFF PASS at the release bars (build
+       b17's layout); the boundary check on the top found the lane outputs'
+       real loads (up to 0.351 pF) against their 20 fF budget
+     - lane +0.071492 ns
+     - 0
+     - lane +0.045569 ns
+     - none
+     - lane main and extra decks pass in its whole run; top not judged
+     - lane 62.0%
+   * - lane_budgets, build b19
+     - both
+     - 9d672c3
+     - GDS at both levels (the top twice: the first without the views'
+       load limits failed three load budgets); SIGNOFF PASS at the release
+       bars at both levels; flat timing, the boundary check and the own
+       checks pass
+     - lane +0.170792 ns; top +0.448488 ns; flat +0.1712 ns
+     - 0
+     - lane +0.056032 ns; top +0.037295 ns; flat +0.0373 ns
+     - none
+     - main decks pass at both levels; lane extra decks pass in its whole
+       run (1,297 s); top extra decks not run; LVS match
+     - lane 62.1%, top 41.4%
+   * - eco_stage, on build b18's lane
+     - hcu_lane
+     - 8d9a3c0
+     - ECO lane to GDS and views; routed clean with no base cell changed,
+       Metal1 to Metal3 only, 33 nets rerouted, latencies equal; misses
+       setup
+     - -1.73 ns (flow final report)
+     - not read
+     - not read
+     - none
+     - route clean; decks not run
+     - not applicable

@@ -20,16 +20,16 @@ dinant_hcu,top_power_mw,120.395
 dinant_hcu,wire_length_um,2.63351e+06
 hcu_lane,bench_interval_cycles,12
 hcu_lane,bench_latency_cycles,37
-hcu_lane,cell_area_um2,661944
+hcu_lane,cell_area_um2,662869
 hcu_lane,core_area_um2,1.06741e+06
 hcu_lane,die_area_um2,1.11405e+06
 hcu_lane,excepted_endpoints,668
 hcu_lane,exceptions,14
-hcu_lane,hold_slack_ns,0.045569
-hcu_lane,max_delays_ns,10
+hcu_lane,hold_slack_ns,0.056032
+hcu_lane,max_delays_ns,17.5
 hcu_lane,period_ns,10
-hcu_lane,power_mw,26.1646
-hcu_lane,setup_slack_ns,0.071492
+hcu_lane,power_mw,26.2627
+hcu_lane,setup_slack_ns,0.170792
 hcu_lane,synth_cells,37537
 hcu_lane,timed_endpoints,21035
-hcu_lane,wire_length_um,2.16611e+06
+hcu_lane,wire_length_um,2.16784e+06

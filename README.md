@@ -27,11 +27,13 @@ commit; see Release 1.0.
 Release 1.2 is in progress and has no release run yet. It adds spare-cell
 islands at both levels and then an interface change, a beat 0 that starts
 a new record, as a metal-only ECO on the routed lane (specification,
-Spare cells and Release 1.2). The base with the islands passes sign-off at
-the release bars at both levels in build b17, with flat timing and every
-own check (`runs/release_1_2_base.rst`). The ECO's sources, its bench test
-and its sign-off configurations have landed and pass on the sources; the
-ECO stage on the routed lane does not yet route cleanly. See Release 1.2.
+Spare cells and Release 1.2). Its base, with the islands and with lane port
+budgets that close across the top's wiring (specification, Partition
+budgets), passes sign-off at the release bars at both levels in build b19,
+with flat timing, the boundary check and every own check
+(`runs/lane_budgets.rst`). The ECO's sources, its bench test and its
+sign-off configurations have landed and pass on the sources; the ECO stage
+routes but its lane does not yet meet timing. See Release 1.2.
 
 ## Targets
 
@@ -99,7 +101,13 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   from `LANE_VIEWS_FROM` (default `6_final`, the routed lane).
 - `make budgets` writes the partition budgets (`doc/partition_budgets.csv`
   and the table that the specification includes) from the reports of the
-  sign-off runs and flat timing.
+  sign-off runs and flat timing. It runs `make budget-boundaries` first,
+  which times the top's wiring at every lane boundary on the routed top
+  (`flow/handoff/top_wires.tcl`) and holds both levels' budgets, that wire
+  and the lane outputs' loads to each boundary's period
+  (`flow/handoff/boundaries.py`), and it refuses to write on a miss. `make
+  budget-boundaries-fails` (in CI) shows the check failing on lane budgets
+  that leave the top no wiring.
 - `make signoff SIGNOFF_RUN=NAME THREADS=8` is the release run: `make
   backend`, the ECO lane and top, the sign-off command on all four
   configurations (base and ECO at both levels) at the release bars
@@ -176,6 +184,16 @@ report, a review or a failing test, named in its commit.
   signoff` and CI. A deck took up to 12 GB: beside the top's sign-off it
   ran out of memory on 47 GB in run release_1_1b, so it runs alone (at
   most 19.5 GB in use in the run alone).
+- `scan_en` and `test_mode` are held by case analysis in both signed-off
+  modes at both levels, so no path through them is timed. The top's
+  scan-enable tree reaches the lane pins 4.54 ns after the port (run
+  lane_budgets, build b19), and the time that `scan_en` needs to settle
+  between shift and capture is left to the tester.
+- The lane's own sign-off times its inputs driven by `sg13g2_buf_2`, as the
+  budget has it. Over the top's wiring the scan inputs and resets reach the
+  lane pins with transitions of up to 1.30 and 1.40 ns (run lane_budgets,
+  build b19), so the first stage behind those pins is slower in the top
+  than in the lane's run; flat timing times the real transitions.
 - Neither level is checked against the kit's density rules, which apply
   after metal fill. The block carries no metal fill, so both are left to
   the chip.
@@ -326,49 +344,54 @@ record:
 | Work | State | Record |
 |---|---|---|
 | Spare islands, both levels | placed after global placement; lane 55 islands (8,896 um2, 1.35%, every register within 108.9 um), top 37 (5,973 um2, 1.39%, within 212.0 um); floorplan check, `make spare-islands` and the area report's spare class judge them | `runs/spare_trial.rst`, `runs/release_1_2_base.rst` |
-| Base build and sign-off | build b17: SIGNOFF PASS `hcu_lane` 29 and `dinant_hcu` 31 at the release bars; flat timing and every own check pass; main figures recorded in `runs/signoff.csv` | `runs/release_1_2_base.rst` |
+| Base build and sign-off | build b19, at the lane port budgets of the specification's Partition budgets: SIGNOFF PASS `hcu_lane` 29 and `dinant_hcu` 31 at the release bars; flat timing, the boundary check and every own check pass (run lane_budgets). Build b17 before it, at the earlier budgets, passed the same way | `runs/lane_budgets.rst`, `runs/release_1_2_base.rst` |
 | The change, in `eco/` | restart on beat 0, dropped on the two cycles of a word-0 correction; the ready-flag form cost the interval (12.4 cycles) | `runs/eco_interval.rst` |
 | Cut-record test | 60 cases in a sustained stream, in the patched `test=framing` run; passes on the patched RTL (latency 37, interval 12.0); fails without the word-0 condition (sign-off's faults check) and on the frozen RTL | `runs/eco_interval.rst` |
 | ECO sources in CI | the patched lane's design, bench, mutants (30 of 30, 19 of 20) and fault; the patched top's design and bench | `.ci/run` |
-| ECO stage on the routed lane | in progress, not landed as a result: the mapping takes 13 gates of islands 24 and 31 in the lane of build b17 (`flow/eco_lane/map.tcl`), but the route of the ECO's 29 nets with every other net held still ends with 12 to 58 shorts and spacing faults on Metal2, where base wires of the corrector cross island 24's pins | `runs/eco_stage.rst` |
+| ECO stage on the routed lane | not landed as a result. On build b18's lane (build b17's layout) `make eco-lane` routes clean with gates chosen by free pin access: no base cell changed, 33 nets rerouted and no clock net, Metal1 to Metal3 only, latencies and windows equal to the base's; but the gates spread over seven islands and the ECO misses setup by 1.73 ns. The fix left is a base route that keeps Metal2 over the islands' pins free; the stage has not run on build b19 | `runs/eco_stage.rst` |
 | ECO sign-off, flat timing, extra decks | not run | |
 | Release run | not made | |
 
 <img src="doc/images/hcu_lane_routed_1_2.png" width="480" alt="hcu_lane of build b17 routed, the spare islands in black in rows across the core">
 
-Base figures of build b17 against release 1.1 (run release_1_1b); area by
-class in `runs/area_classes_release_1_2_base.txt`:
+Base figures of build b19 (run lane_budgets, the lane budgets that close
+across the top's wiring) and of build b17 before it, against release 1.1
+(run release_1_1b); area by class of build b17 in
+`runs/area_classes_release_1_2_base.txt`:
 
-| Figure | Bound | Release 1.2 base, build b17 | Release 1.1 |
-|---|---|---|---|
-| Lane cell area after routing | 670,000 um2 | 661,944 um2 | 653,008 um2 |
-| Lane clock-tree cells | 30,000 um2 | 25,282 um2 (1,176 cells) | 25,204 um2 |
-| Lane power | 28.0 mW | 26.165 mW (clock 6.19) | 26.159 mW |
-| Lane die, utilization | 1,140,000 um2, 62% within 2 points | 1,114,049 um2, 62.0% | 1,114,049 um2, 61.2% |
-| Top die | 15,500,000 um2 | 15,076,639 um2 | 15,076,639 um2 |
-| Lane setup, hold | 0 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
-| Top setup, hold | 0 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
-| Flat setup, hold | 0 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
-| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
-| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
-| Lane published latency `clk_core`, `clk_ring` | none | 1.685, 0.683 ns | 1.680, 0.686 ns |
-| Hold buffers, flat and lane | 10% | 0.65%, 0.61% | 0.68%, 0.65% |
-| Lane, top IR drop | 1.5% | 0.113%, 0.059% | 0.119%, 0.059% |
-| Spare share, lane and top | 1% to 1.5% | 1.35%, 1.39% | none |
+| Figure | Bound | Build b19 | Build b17 | Release 1.1 |
+|---|---|---|---|---|
+| Lane cell area after routing | 670,000 um2 | 662,869 um2 | 661,944 um2 | 653,008 um2 |
+| Lane clock-tree cells | 30,000 um2 | 25,282 um2 | 25,282 um2 (1,176 cells) | 25,204 um2 |
+| Lane power | 28.0 mW | 26.263 mW (clock 6.20) | 26.165 mW (clock 6.19) | 26.159 mW |
+| Lane die, utilization | 1,140,000 um2, 62% within 2 points | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.0% | 1,114,049 um2, 61.2% |
+| Top die | 15,500,000 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 |
+| Top cells, power | none | 439,713 um2, 120.79 mW | 440,413 um2, 120.39 mW | |
+| Lane setup, hold | 0 ns | +0.170792, +0.056032 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
+| Top setup, hold | 0 ns | +0.448488, +0.037295 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
+| Flat setup, hold | 0 ns | +0.1712, +0.0373 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
+| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.108, 0.489, 0.2155, 0.013 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
+| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.824, 0.202, 0.1397, 0.056 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
+| Lane published latency `clk_core`, `clk_ring` | none | 1.687, 0.685 ns | 1.685, 0.683 ns | 1.680, 0.686 ns |
+| Hold buffers, flat and lane | 10% | 0.66%, 0.63% | 0.65%, 0.61% | 0.68%, 0.65% |
+| Lane, top IR drop | 1.5% | 0.109%, 0.059% | 0.113%, 0.059% | 0.119%, 0.059% |
+| Spare share, lane and top | 1% to 1.5% | 1.34%, 1.39% | 1.35%, 1.39% | none |
+| Lane boundaries, smallest margin | 0 ns | records out +0.187 ns, ring hop +0.214 ns; loads within budget | not checked | not checked |
 
-The lane's whole sign-off run of build b17 (`--record`) took the kit's extra
-DRC decks too and passed them (drc 3 of 3 items, 878 s); the top's extra
-decks were not run on build b17. `signoff/pending` is empty.
+The lane's whole sign-off runs (`--record`) took the kit's extra DRC decks
+too and passed them (drc 3 of 3 items: 1,297 s in build b19, 878 s in
+build b17); the top's extra decks were not run on either build.
+`signoff/pending` is empty.
 
 Open in release 1.2:
-- The ECO lane is not built: its route among the held wiring leaves shorts
-  on Metal2 over island 24, whose pins the base's corrector wires cover.
-  Keeping Metal2 over the islands' pins clear in the base route, or
-  choosing gates by free pin access, would address it. A mapping that
-  passes over the 23 covered gates of the six nearest islands was being
-  routed when this work landed; the base-route fix is not tried.
-  The ECO's sign-off, flat timing, own checks, extra decks and the release
-  run wait on it (`runs/eco_stage.rst`).
+- The ECO lane does not meet timing. Choosing spare gates by free pin
+  access routes clean on build b18's lane (build b17's layout), with every
+  ECO figure within its bound, but the gates spread over seven islands and
+  the ECO misses setup by 1.73 ns (`runs/eco_stage.rst`). The base route
+  covers the nearest islands' pins with other nets' Metal2; keeping Metal2
+  over the islands' pins free in the base route is the fix left, and it
+  needs the base built and signed off again. The ECO's sign-off, flat
+  timing, own checks, extra decks and the release run wait on it.
 - The spare flops are registers with their clocks tied low, so flat timing
   allows exactly their clock pins as unclocked register pins (126 in all)
   and notes them.
@@ -377,4 +400,4 @@ Open in release 1.2:
   it now keeps those within 200 um and checks every register within 220 um
   (212.0 um in build b17).
 - The release 1.1 weaknesses above hold for the base; the lane's setup
-  margin is +0.071 ns in build b17 and the top's register skew 0.344 ns.
+  margin is +0.171 ns in build b19 and the top's register skew 0.441 ns.
