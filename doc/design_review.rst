@@ -410,3 +410,37 @@ that rebuild replaces them.
      - the lane bench's interval run on the patched RTL (12.0 cycles, 37
        cycles of latency; ``runs/eco_interval.rst``); equivalence of the ECO
        lane with the patched synthesis not yet run
+   * - R23
+     - The lane's ring, scan and reset budgets are the top's own port
+       budgets, but the lane's pins meet the next lane or the top's ports
+       over the top's wiring. The ring hop gives each lane 21.7 ns of a
+       40 ns period (43.4 ns together), lane 3's ring exit and the scan pins
+       leave nothing for 4 to 5.4 mm of top wiring beside the top port's
+       18 ns or 4.5 ns, and the resets' 10 ns bound at the lane pins is the
+       top's from its ports. A lane closed to these budgets alone can fail
+       the hop or the top's ports.
+     - high
+     - Each budget leaves the other side its share and the top's wiring:
+       ring inputs 19 ns and outputs 21 ns, scan and test pins the top's
+       45% plus 2.5 ns, records 18.5 ns in the shift mode, resets bounded at
+       7.5 ns (specification, Partition budgets). ``scan_en`` and
+       ``test_mode`` are held by case analysis in both modes.
+     - ``make budget-boundaries`` on the routed top (every boundary fits
+       with the measured wire and 0.08 ns of clock offset; run
+       lane_budgets) and ``make budget-boundaries-fails`` (fails on the
+       earlier budgets)
+   * - R24
+     - Every lane output is budgeted at 20 fF, as at the top's ports, but
+       the ring exits, scan outputs and insertion outputs drive the top's
+       wiring directly, up to 0.351 pF, which adds 1.0 to 1.2 ns to the
+       lane's clock-to-output beyond what its own sign-off timed. With
+       stronger lane drivers the top leaves those nets unbuffered and the
+       load grows (0.633 pF).
+     - high
+     - Those outputs are budgeted at 0.35 pF and 0.45 pF, and the lane's
+       timing views carry the budget as the outputs' ``max_capacitance``,
+       so the top's repair buffers each such net within it and the top's
+       sign-off checks it.
+     - the boundary check's load budgets (run lane_budgets: 19.0, 64.2,
+       238.3 and 356.7 fF against 20, 350, 350 and 450 fF) and the top's
+       sign-off electrical check
