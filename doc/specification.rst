@@ -1079,14 +1079,14 @@ with the islands (Lane outline), which keeps its 222 rows.
 
 .. image:: images/hcu_lane_routed_1_2.png
    :width: 100%
-   :alt: hcu_lane of build b17 routed, cells by unit, the spare islands in black
+   :alt: hcu_lane of build b19 routed, cells by unit, the spare islands in black
 
 .. image:: images/dinant_hcu_routed_1_2.png
    :width: 100%
-   :alt: dinant_hcu of build b17 routed, the spare islands in black in the
+   :alt: dinant_hcu of build b19 routed, the spare islands in black in the
          band, the bank channel and the ring node's region
 
-The pictures show the routed lane and top of build b17, drawn from their
+The pictures show the routed lane and top of build b19, drawn from their
 final DEF by ``flow/scripts/layout_picture.py`` (``make lane-picture
 top-picture``), with the spare islands in black. The lane's islands stand
 in rows across the whole core. The top's follow its registers.

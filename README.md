@@ -352,7 +352,7 @@ record:
 | ECO sign-off, flat timing, extra decks | not run | |
 | Release run | not made | |
 
-<img src="doc/images/hcu_lane_routed_1_2.png" width="480" alt="hcu_lane of build b17 routed, the spare islands in black in rows across the core">
+<img src="doc/images/hcu_lane_routed_1_2.png" width="480" alt="hcu_lane of build b19 routed, the spare islands in black in rows across the core">
 
 Base figures of build b19 (run lane_budgets, the lane budgets that close
 across the top's wiring) and of build b17 before it, against release 1.1
