@@ -108,19 +108,27 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   (`flow/handoff/boundaries.py`), and it refuses to write on a miss. `make
   budget-boundaries-fails` (in CI) shows the check failing on lane budgets
   that leave the top no wiring.
-- `make signoff SIGNOFF_RUN=NAME THREADS=8` is the release run: `make
-  backend`, the ECO lane and top, the sign-off command on all four
-  configurations (base and ECO at both levels) at the release bars
+- `make signoff` is the sign-off from a clean checkout: `make backend`,
+  the sign-off command on `hcu_lane` and `dinant_hcu` at the release bars
   (`--release`, each level with its own `--out`, comparing the main
   figures with the committed `runs/signoff.csv`), flat timing, the own
-  checks and the four-state check of the base and of the ECO, the partition budgets from this run's
+  checks and the four-state check, the partition budgets from this run's
   reports, and the hand-off again with those budgets, its manifest naming
-  the commit. It takes hours and runs outside CI. The sign-off command
-  refuses `--record` with `--release`, so `make signoff-record` writes the
-  record in runs of its own, to be committed before the release run. At the release
-  bars a top of over 10,000 cells is checked without the kit's extra DRC
-  rules; `make drc-extra` runs them on the same top GDS (3 h 31 min in run release_1_0),
-  with the GDS's checksum before and after.
+  the commit. It runs at 8 threads unless `THREADS` says otherwise: the
+  flow repeats exactly only at a fixed thread count, and the record was
+  made at 8. `SIGNOFF_RUN` names the run in the budgets' Run column
+  (default `signoff_` and the commit). It takes hours and runs outside CI.
+  The sign-off command refuses `--record` with `--release`, so `make
+  signoff-record` writes the record in runs of its own, to be committed
+  before the release run. At the release bars a level of over 10,000
+  cells is checked without the kit's extra DRC rules; `make drc-extra`
+  runs them on the same top GDS (3 h 31 min in run release_1_0), with the
+  GDS's checksum before and after.
+- `make signoff-eco` does the same for release 1.2's ECO lane and top
+  (`hcu_lane_eco`, `dinant_hcu_eco`), with flat timing and the own checks
+  of the ECO, and `make signoff-record-eco` writes their record. It fails
+  at present: the ECO lane does not meet timing, and `runs/signoff.csv`
+  has no ECO rows (Release 1.2).
 - The project's own checks, for what the sign-off command does not measure:
   `make scan-shift-lane scan-shift-flat hold-share hold-share-lane
   lane-utilization lane-channels flat-timing`, and each `*-fails` target
