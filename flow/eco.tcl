@@ -296,10 +296,28 @@ puts "ECO: $upsized new buffers taken to sg13g2_buf_4"
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0.02
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# On a routed database, repair_timing takes its parasitics from the
+# detailed routing (it asks design_is_routed), which re-estimates each net
+# that it changes by an incremental global route. This session has run no
+# global route, and the first move then stopped the session with a
+# segmentation fault in the global router (grt::GlobalRouter::addDirtyNet,
+# under odb::dbInst::swapMaster, on the lane's first cell sizing). During
+# repair the check answers that the design is not routed, so that the timer
+# keeps the extracted parasitics, as above.
+proc repair_on_extraction {args} {
+  rename ::design_is_routed ::routed_design_check
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  catch {repair_timing {*}$args} message options
+  rename ::design_is_routed {}
+  rename ::routed_design_check ::design_is_routed
+  return -options $options $message
+}
+repair_on_extraction -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.02
+repair_on_extraction -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
