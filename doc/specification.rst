@@ -1693,7 +1693,14 @@ guides routed with no violation. Extraction therefore runs in a session of
 its own, and the repair reads SPEF files and never an extracted database.
 
 The timer keeps the extracted parasitics, so the resizer has no estimate of
-its own and sizes the buffers that it adds for a wire load. It took
+its own and sizes the buffers that it adds for a wire load. On a routed
+database the installed ``repair_timing`` would take its parasitics from the
+detailed routing and update each changed net by an incremental global
+route, which has nothing to start from in this session: it stopped the
+session with a segmentation fault on its first cell sizing (run
+signoff_b9457e5). The session therefore runs ``repair_timing`` with the
+routed-design check answering no, and the repair stays on the extracted
+parasitics. It took
 ``sg13g2_buf_1``, and on the second build one of those drove its routed
 wire in 1.47 ns, which left -0.96 ns after the ECO (run lane_columns). New
 buffers are therefore taken to ``sg13g2_buf_4``. A slew left on
@@ -2294,7 +2301,11 @@ keeps release 1.1's die, now at 62.1% utilization, and stays under its
 goals (build b19, runs/lane_budgets.rst): 662,869 um2 of cells, 25,282 um2
 of clock tree, 26.263 mW, 1,114,049 um2 of die. The top's die is release
 1.1's, 15,076,639 um2. Build b17 (runs/release_1_2_base.rst) was the base
-at the earlier lane budgets.
+at the earlier lane budgets. Build b20, made by ``make signoff`` from a
+clean checkout on another machine with build b19's stage inputs up to the
+route, routed the lane differently (setup +0.041 ns against +0.171 ns) and
+passes the same way, with 662,789 um2 of cells and 26.250 mW
+(runs/signoff_b7152a1.rst).
 
 The change
 ~~~~~~~~~~

@@ -407,3 +407,28 @@ beside this file give the causes and fixes.
      - none
      - route clean; decks not run
      - not applicable
+   * - signoff_b9457e5, build b20
+     - both
+     - b9457e5 (lane placement at 34e9926, the same stage inputs)
+     - ``make signoff`` from a clean checkout: the lane routed, then its
+       post-route ECO session stopped with a segmentation fault in
+       ``repair_timing`` (the global router's incremental update)
+     - lane +0.009 ns on the route's extraction
+     - not read
+     - lane +0.058 ns on the route's extraction
+     - none
+     - not run
+     - not applicable
+   * - signoff_b7152a1, build b20
+     - both
+     - b7152a1
+     - ``make signoff`` with no arguments, from the lane's ECO on: SIGNOFF
+       PASS at the release bars at both levels; flat timing, the own checks,
+       the four-state check and the boundary check pass; budgets and
+       hand-off written
+     - lane +0.041275 ns; top +0.419323 ns; flat +0.0413 ns
+     - 0
+     - lane +0.058491 ns; top +0.068647 ns; flat +0.0585 ns
+     - none
+     - main decks pass at both levels; extra decks not run; LVS match
+     - lane 62.1%, top 41.4%

@@ -29,9 +29,11 @@ islands at both levels and then an interface change, a beat 0 that starts
 a new record, as a metal-only ECO on the routed lane (specification,
 Spare cells and Release 1.2). Its base, with the islands and with lane port
 budgets that close across the top's wiring (specification, Partition
-budgets), passes sign-off at the release bars at both levels in build b19,
-with flat timing, the boundary check and every own check
-(`runs/lane_budgets.rst`). The ECO's sources, its bench test and its
+budgets), passes sign-off at the release bars at both levels, with flat
+timing, the boundary check and every own check: in build b19
+(`runs/lane_budgets.rst`), and in build b20, made by `make signoff` with no
+arguments from a clean checkout of b7152a1 (run signoff_b7152a1,
+`runs/signoff_b7152a1.rst`). The ECO's sources, its bench test and its
 sign-off configurations have landed and pass on the sources; the ECO stage
 routes but its lane does not yet meet timing. See Release 1.2.
 
@@ -115,8 +117,8 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   checks and the four-state check, the partition budgets from this run's
   reports, and the hand-off again with those budgets, its manifest naming
   the commit. It runs at 8 threads unless `THREADS` says otherwise: the
-  flow repeats exactly only at a fixed thread count, and the record was
-  made at 8. `SIGNOFF_RUN` names the run in the budgets' Run column
+  flow repeats exactly only at a fixed thread count on one machine, and
+  the record was made at 8. `SIGNOFF_RUN` names the run in the budgets' Run column
   (default `signoff_` and the commit). It takes hours and runs outside CI.
   The sign-off command refuses `--record` with `--release`, so `make
   signoff-record` writes the record in runs of its own, to be committed
@@ -202,6 +204,22 @@ report, a review or a failing test, named in its commit.
   lane pins with transitions of up to 1.30 and 1.40 ns (run lane_budgets,
   build b19), so the first stage behind those pins is slower in the top
   than in the lane's run; flat timing times the real transitions.
+- The flow repeats exactly at a fixed thread count on one machine (release
+  1.1's run rebuilt builds b16 and t16 byte for byte), but not across
+  machines: build b20, made by `make signoff` on a new machine from the
+  same stage inputs as build b19, routed the lane differently, and the
+  lane's setup slack is +0.041 ns against build b19's +0.171 ns (run
+  signoff_b7152a1). Both pass sign-off and the record check; other main
+  figures moved by under 0.1%. Whether the tool build or the host made
+  the difference is not known.
+- The post-route ECO runs `repair_timing` with the check
+  `design_is_routed` answering no. On a routed database the installed
+  `repair_timing` takes its parasitics from the detailed routing and
+  updates them by an incremental global route, which crashed the ECO
+  session (a segmentation fault in the global router on the first cell
+  sizing, run signoff_b9457e5); so the repair sizes cells on the extracted
+  parasitics and adds no buffers for setup, as the ECO intends, and the
+  next round's extraction times what it changed.
 - Neither level is checked against the kit's density rules, which apply
   after metal fill. The block carries no metal fill, so both are left to
   the chip.
@@ -352,7 +370,7 @@ record:
 | Work | State | Record |
 |---|---|---|
 | Spare islands, both levels | placed after global placement; lane 55 islands (8,896 um2, 1.35%, every register within 108.9 um), top 37 (5,973 um2, 1.39%, within 212.0 um); floorplan check, `make spare-islands` and the area report's spare class judge them | `runs/spare_trial.rst`, `runs/release_1_2_base.rst` |
-| Base build and sign-off | build b19, at the lane port budgets of the specification's Partition budgets: SIGNOFF PASS `hcu_lane` 29 and `dinant_hcu` 31 at the release bars; flat timing, the boundary check and every own check pass (run lane_budgets). Build b17 before it, at the earlier budgets, passed the same way | `runs/lane_budgets.rst`, `runs/release_1_2_base.rst` |
+| Base build and sign-off | build b20, by `make signoff` from a clean checkout of b7152a1: SIGNOFF PASS `hcu_lane` 28 and `dinant_hcu` 30 at the release bars (lock not applicable in the clone; it passes in the project's checkout); flat timing, the boundary check and every own check pass (run signoff_b7152a1). Build b19 before it, at the same stage inputs but for the ECO session's repair, passed the same way with 29 and 31 (run lane_budgets), and build b17 at the earlier budgets | `runs/signoff_b7152a1.rst`, `runs/lane_budgets.rst`, `runs/release_1_2_base.rst` |
 | The change, in `eco/` | restart on beat 0, dropped on the two cycles of a word-0 correction; the ready-flag form cost the interval (12.4 cycles) | `runs/eco_interval.rst` |
 | Cut-record test | 60 cases in a sustained stream, in the patched `test=framing` run; passes on the patched RTL (latency 37, interval 12.0); fails without the word-0 condition (sign-off's faults check) and on the frozen RTL | `runs/eco_interval.rst` |
 | ECO sources in CI | the patched lane's design, bench, mutants (30 of 30, 19 of 20) and fault; the patched top's design and bench | `.ci/run` |
@@ -362,34 +380,35 @@ record:
 
 <img src="doc/images/hcu_lane_routed_1_2.png" width="480" alt="hcu_lane of build b19 routed, the spare islands in black in rows across the core">
 
-Base figures of build b19 (run lane_budgets, the lane budgets that close
+Base figures of build b20 (run signoff_b7152a1, `make signoff` from a
+clean checkout), of build b19 (run lane_budgets, the lane budgets that close
 across the top's wiring) and of build b17 before it, against release 1.1
 (run release_1_1b); area by class of build b17 in
 `runs/area_classes_release_1_2_base.txt`:
 
-| Figure | Bound | Build b19 | Build b17 | Release 1.1 |
-|---|---|---|---|---|
-| Lane cell area after routing | 670,000 um2 | 662,869 um2 | 661,944 um2 | 653,008 um2 |
-| Lane clock-tree cells | 30,000 um2 | 25,282 um2 | 25,282 um2 (1,176 cells) | 25,204 um2 |
-| Lane power | 28.0 mW | 26.263 mW (clock 6.20) | 26.165 mW (clock 6.19) | 26.159 mW |
-| Lane die, utilization | 1,140,000 um2, 62% within 2 points | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.0% | 1,114,049 um2, 61.2% |
-| Top die | 15,500,000 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 |
-| Top cells, power | none | 439,713 um2, 120.79 mW | 440,413 um2, 120.39 mW | |
-| Lane setup, hold | 0 ns | +0.170792, +0.056032 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
-| Top setup, hold | 0 ns | +0.448488, +0.037295 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
-| Flat setup, hold | 0 ns | +0.1712, +0.0373 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
-| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.108, 0.489, 0.2155, 0.013 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
-| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.824, 0.202, 0.1397, 0.056 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
-| Lane published latency `clk_core`, `clk_ring` | none | 1.687, 0.685 ns | 1.685, 0.683 ns | 1.680, 0.686 ns |
-| Hold buffers, flat and lane | 10% | 0.66%, 0.63% | 0.65%, 0.61% | 0.68%, 0.65% |
-| Lane, top IR drop | 1.5% | 0.109%, 0.059% | 0.113%, 0.059% | 0.119%, 0.059% |
-| Spare share, lane and top | 1% to 1.5% | 1.34%, 1.39% | 1.35%, 1.39% | none |
-| Lane boundaries, smallest margin | 0 ns | records out +0.187 ns, ring hop +0.214 ns; loads within budget | not checked | not checked |
+| Figure | Bound | Build b20 | Build b19 | Build b17 | Release 1.1 |
+|---|---|---|---|---|---|
+| Lane cell area after routing | 670,000 um2 | 662,789 um2 | 662,869 um2 | 661,944 um2 | 653,008 um2 |
+| Lane clock-tree cells | 30,000 um2 | 25,282 um2 (1,176 cells) | 25,282 um2 | 25,282 um2 (1,176 cells) | 25,204 um2 |
+| Lane power | 28.0 mW | 26.250 mW (clock 6.20) | 26.263 mW (clock 6.20) | 26.165 mW (clock 6.19) | 26.159 mW |
+| Lane die, utilization | 1,140,000 um2, 62% within 2 points | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.0% | 1,114,049 um2, 61.2% |
+| Top die | 15,500,000 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 |
+| Top cells, power | none | 440,779 um2, 120.76 mW | 439,713 um2, 120.79 mW | 440,413 um2, 120.39 mW | |
+| Lane setup, hold | 0 ns | +0.041275, +0.058491 ns | +0.170792, +0.056032 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
+| Top setup, hold | 0 ns | +0.419323, +0.068647 ns | +0.448488, +0.037295 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
+| Flat setup, hold | 0 ns | +0.0413, +0.0585 ns | +0.1712, +0.0373 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
+| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.122, 0.389, 0.2341, 0.015 ns | 4.108, 0.489, 0.2155, 0.013 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
+| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.743, 0.144, 0.0768, 0.017 ns | 2.824, 0.202, 0.1397, 0.056 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
+| Lane published latency `clk_core`, `clk_ring` | none | 1.687, 0.684 ns | 1.687, 0.685 ns | 1.685, 0.683 ns | 1.680, 0.686 ns |
+| Hold buffers, flat and lane | 10% | 0.68%, 0.63% | 0.66%, 0.63% | 0.65%, 0.61% | 0.68%, 0.65% |
+| Lane, top IR drop | 1.5% | 0.114%, 0.059% | 0.109%, 0.059% | 0.113%, 0.059% | 0.119%, 0.059% |
+| Spare share, lane and top | 1% to 1.5% | 1.34%, 1.39% | 1.34%, 1.39% | 1.35%, 1.39% | none |
+| Lane boundaries, smallest margin | 0 ns | records out +0.185 ns, ring hop +0.215 ns; loads within budget | records out +0.187 ns, ring hop +0.214 ns; loads within budget | not checked | not checked |
 
 The lane's whole sign-off runs (`--record`) took the kit's extra DRC decks
 too and passed them (drc 3 of 3 items: 1,297 s in build b19, 878 s in
-build b17); the top's extra decks were not run on either build.
-`signoff/pending` is empty.
+build b17); the top's extra decks were not run on either build, and
+neither level's extra decks on build b20. `signoff/pending` is empty.
 
 Open in release 1.2:
 - The ECO lane does not meet timing. Choosing spare gates by free pin
@@ -399,7 +418,9 @@ Open in release 1.2:
   covers the nearest islands' pins with other nets' Metal2; keeping Metal2
   over the islands' pins free in the base route is the fix left, and it
   needs the base built and signed off again. The ECO's sign-off, flat
-  timing, own checks, extra decks and the release run wait on it.
+  timing, own checks, extra decks and the release run wait on it; `make
+  signoff-eco` fails until then. The stage has not run on build b19 or
+  b20.
 - The spare flops are registers with their clocks tied low, so flat timing
   allows exactly their clock pins as unclocked register pins (126 in all)
   and notes them.
