@@ -430,5 +430,6 @@ beside this file give the causes and fixes.
      - 0
      - lane +0.058491 ns; top +0.068647 ns; flat +0.0585 ns
      - none
-     - main decks pass at both levels; extra decks not run; LVS match
+     - main decks pass at both levels; lane extra decks pass in a run of
+       their own (734 s); top extra decks not run; LVS match
      - lane 62.1%, top 41.4%

@@ -122,9 +122,12 @@ Verdicts
 The lock check was not applicable in the clone, which has no locked copy
 beside it. ``signoff run ... --only lock`` at both levels in the project's
 own checkout at b7152a1, whose locked files are the clone's, passed 3 of 3
-each. The kit's extra DRC decks were not run on build b20's GDS
-(checksums in ``build/signoff/gds.sha256``: lane 9a484591...f0721c, top
-c1e81755...b70a50b).
+each. GDS checksums (``build/signoff/gds.sha256``): lane
+9a484591...f0721c, top c1e81755...b70a50b. After the run, ``signoff run
+signoff/hcu_lane.toml --only drc -j 8`` with its own ``--out`` ran the kit's
+extra decks on the lane's GDS: drc 3 of 3 items, 862 KLayout rules, 0
+violations, 734 s, the GDS's sha256 the same before and after. The top's
+extra decks (about 2.7 h alone) were not run on build b20.
 
 Flat timing and own checks
 --------------------------

@@ -407,8 +407,9 @@ across the top's wiring) and of build b17 before it, against release 1.1
 
 The lane's whole sign-off runs (`--record`) took the kit's extra DRC decks
 too and passed them (drc 3 of 3 items: 1,297 s in build b19, 878 s in
-build b17); the top's extra decks were not run on either build, and
-neither level's extra decks on build b20. `signoff/pending` is empty.
+build b17), and on build b20's lane GDS in a run of their own (862 rules,
+0 violations, 734 s, run signoff_b7152a1); the top's extra decks were not
+run on builds b17, b19 or b20. `signoff/pending` is empty.
 
 Open in release 1.2:
 - The ECO lane does not meet timing. Choosing spare gates by free pin
