@@ -229,23 +229,20 @@ budget-boundaries-fails:
 	  || { cat $(BOUNDARY_OUT)/example.log; exit 1; }
 	grep -q "^BOUNDARIES PASS: " $(BOUNDARY_OUT)/example.log
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command on
-# each at the release bars (--release, each with its own --out), which
-# compares the main figures with the committed runs/signoff.csv, then flat
-# timing, the project's own checks and the four-state check, the partition
-# budgets from this run's reports, and the hand-off again with those budgets,
-# its manifest naming the commit. It takes hours at 8 threads and runs
-# outside CI. SIGNOFF_RUN names the run in the budgets' Run column; by
-# default it is signoff_ and the commit. Each part runs even where an earlier
-# one failed, and the target fails if any did. At the release bars a level of
-# over 10,000 cells is checked without the kit's extra DRC rules; make
-# drc-extra runs them on the same top GDS.
-#
-# make signoff-eco does the same for release 1.2's ECO: the ECO lane made
-# from the base lane's routed database, the ECO top on it, the sign-off
-# command on both, and flat timing and the own checks of the ECO. Its lane
-# does not meet timing yet, and runs/signoff.csv has no ECO rows, so it fails
-# (README, Release 1.2).
+# Sign-off from a clean checkout: both levels of the base to GDS, the ECO
+# lane made from the base lane's routed database and the ECO top on it, the
+# sign-off command on all four at the release bars (--release, each with its
+# own --out), which compares the main figures with the committed
+# runs/signoff.csv, then flat timing, the project's own checks and the
+# four-state check of the base and of the ECO, the partition budgets from
+# this run's reports, and the hand-off again with those budgets, its manifest
+# naming the commit, and the checksums of the four GDS files. It takes hours
+# at 8 threads and runs outside CI. SIGNOFF_RUN names the run in the budgets'
+# Run column; by default it is signoff_ and the commit. Each part runs even
+# where an earlier one failed, and the target fails if any did. At the
+# release bars a level of over 10,000 cells is checked without the kit's
+# extra DRC rules; make drc-extra and drc-extra-eco run them on the same top
+# GDS files.
 #
 # The sign-off command refuses --record together with --release ("CI and
 # releases compare figures with the record; write it in a run of your own"),
@@ -255,29 +252,23 @@ SIGNOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)
 SIGNOFF_RUN ?= signoff_$(or $(SIGNOFF_COMMIT),unknown)
 SIGNOFF_OUT := $(BUILD)/signoff
 budget_sources := lane_signoff lane_figures lane_latency top_flat top_ir
-.PHONY: signoff signoff-eco drc-extra drc-extra-eco target-checks-eco four-state-eco
+.PHONY: signoff drc-extra drc-extra-eco target-checks-eco four-state-eco
 signoff:
 	@echo "make signoff: run $(SIGNOFF_RUN), $(THREADS) threads"
-	$(MAKE) backend
 	status=0; \
+	$(MAKE) -k backend || status=1; \
+	$(MAKE) -k eco-lane eco-top || status=1; \
 	signoff run signoff/hcu_lane.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane || status=1; \
 	signoff run signoff/dinant_hcu.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu || status=1; \
-	$(MAKE) -k flat-timing target-checks four-state || status=1; \
+	signoff run signoff/hcu_lane_eco.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane_eco || status=1; \
+	signoff run signoff/dinant_hcu_eco.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_eco || status=1; \
+	$(MAKE) -k flat-timing target-checks four-state flat-timing-eco target-checks-eco four-state-eco || status=1; \
 	$(MAKE) budgets BUDGET_OPTIONS="$(foreach source,$(budget_sources),--run $(source)=$(SIGNOFF_RUN))" || status=1; \
 	$(MAKE) handoff || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	sha256sum $(LANE)/6_final.gds $(TOP)/6_final.gds | tee $(SIGNOFF_OUT)/gds.sha256; \
-	exit $$status
-
-signoff-eco:
-	$(MAKE) backend
-	status=0; \
-	$(MAKE) eco-lane eco-top || status=1; \
-	signoff run signoff/hcu_lane_eco.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane_eco || status=1; \
-	signoff run signoff/dinant_hcu_eco.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_eco || status=1; \
-	$(MAKE) -k flat-timing-eco target-checks-eco four-state-eco || status=1; \
-	mkdir -p $(SIGNOFF_OUT); \
-	sha256sum $(BUILD)/hcu_lane_eco/6_final.gds $(BUILD)/dinant_hcu_eco/6_final.gds | tee $(SIGNOFF_OUT)/gds_eco.sha256; \
+	sha256sum $(LANE)/6_final.gds $(TOP)/6_final.gds $(BUILD)/hcu_lane_eco/6_final.gds \
+	  $(BUILD)/dinant_hcu_eco/6_final.gds | tee $(SIGNOFF_OUT)/gds.sha256 || status=1; \
+	echo "make signoff: exit status $$status"; \
 	exit $$status
 
 # The own checks on the ECO's levels, where they apply: the spare check is the
@@ -291,26 +282,23 @@ target-checks-eco:
 four-state-eco:
 	python3 scripts/xcheck/run.py --patch eco/patches/10_record_buffer.patch
 
-# The main figures of both levels recorded in runs/signoff.csv from the
-# databases as built, each in a sign-off run of its own; commit the file.
-# make signoff then compares with it, and make signoff-record-eco records the
-# ECO's levels for make signoff-eco. The lane runs first and in its
-# usual folder, since the top's LVS and levels checks read the lane's run
-# there: with the lane's run elsewhere, the top's LVS stopped on "nothing
-# shows that this macro is clean". The top's record run takes only the groups
-# that give its recorded figures: outside the release bars a whole run also
-# takes the kit's extra DRC decks, over four hours on the top (the release 1.1
-# build's record run was stopped in them after an hour, every other group
-# passed). The goals group is taken too, since the goals' own figures
-# (top_cell_area_um2, top_power_mw) are recorded; without it the release
-# check failed on their missing rows.
-.PHONY: signoff-record signoff-record-eco
+# The main figures of all four levels, base and ECO, recorded in
+# runs/signoff.csv from the databases as built, each in a sign-off run of its
+# own; commit the file. make signoff then compares with it. The lane runs
+# first and in its usual folder, since the top's LVS and levels checks read
+# the lane's run there: with the lane's run elsewhere, the top's LVS stopped
+# on "nothing shows that this macro is clean". The top's record run takes
+# only the groups that give its recorded figures: outside the release bars a
+# whole run also takes the kit's extra DRC decks, over four hours on the top
+# (the release 1.1 build's record run was stopped in them after an hour,
+# every other group passed). The goals group is taken too, since the goals'
+# own figures (top_cell_area_um2, top_power_mw) are recorded; without it the
+# release check failed on their missing rows.
+.PHONY: signoff-record
 signoff-record:
 	signoff run signoff/hcu_lane.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane
 	signoff run signoff/dinant_hcu.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu \
 	  --only bench,size,placement,routing,power,slack,constrained,exceptions,goals
-
-signoff-record-eco:
 	signoff run signoff/hcu_lane_eco.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/hcu_lane_eco
 	signoff run signoff/dinant_hcu_eco.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/dinant_hcu_eco \
 	  --only bench,size,placement,routing,power,slack,constrained,exceptions,goals
