@@ -13,8 +13,9 @@ ECO_FROZEN_LAYERS := Metal4 Via3 Metal5 Via4
 .PHONY: eco-lane-synth eco-lane eco-lane-checks eco-lane-checks-fails
 
 eco-lane-synth: $(ECO_LANE)/1_synth.v
-eco-lane: $(ECO_LANE)/6_final.gds $(ECO_LANE)/views/hcu_lane.lef $(ECO_LANE)/views/hcu_lane_slow.lib \
-  $(ECO_LANE)/views/hcu_lane_fast.lib $(ECO_LANE)/views/hcu_lane_typ.lib eco-lane-checks
+eco-lane: $(ECO_LANE)/1_synth.v $(ECO_LANE)/6_final.gds $(ECO_LANE)/views/hcu_lane.lef \
+  $(ECO_LANE)/views/hcu_lane_slow.lib $(ECO_LANE)/views/hcu_lane_fast.lib $(ECO_LANE)/views/hcu_lane_typ.lib \
+  eco-lane-checks
 eco-lane-checks: $(ECO_LANE)/reports/eco_figures.txt $(ECO_LANE)/reports/eco_clock.txt
 
 # Synthesis of the patched sources
