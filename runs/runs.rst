@@ -433,3 +433,18 @@ beside this file give the causes and fixes.
      - main decks pass at both levels; lane extra decks pass in a run of
        their own (734 s); top extra decks not run; LVS match
      - lane 62.1%, top 41.4%
+   * - signoff_0a324c2, build b21
+     - all four
+     - 0a324c2
+     - ``make signoff`` with no arguments from a clean checkout, the ECO
+       levels included: SIGNOFF PASS ``hcu_lane`` and ``dinant_hcu``;
+       the ECO stage stopped in its route (one short left), so SIGNOFF FAIL
+       ``hcu_lane_eco`` and ``dinant_hcu_eco`` and the ECO's flat timing and
+       own checks fail; make exit status 2
+     - lane +0.170792 ns; top +0.448488 ns; flat +0.1712 ns; ECO not timed
+     - 0
+     - lane +0.056032 ns; top +0.037295 ns; flat +0.0373 ns
+     - none
+     - main decks pass at both base levels; extra decks not run; LVS match;
+       ECO levels not checked (no ECO lane)
+     - lane 62.1%, top 41.4%
