@@ -1,8 +1,9 @@
 # Dinant-HCU build, one checkpoint per stage under build/LEVEL/
 
 SHELL := bash
-# The flow repeats exactly only at a fixed thread count on one machine, and
-# the record in runs/signoff.csv was made at 8 threads.
+# The flow can repeat exactly only at a fixed thread count, and not always
+# then (README, Known weaknesses); the record in runs/signoff.csv was made
+# at 8 threads.
 THREADS ?= 8
 BUILD ?= build
 DESIGNS ?= designs

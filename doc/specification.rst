@@ -2099,7 +2099,7 @@ insertion delay (4.135 ns), skew (0.345 ns) and lane pins (0.019 ns), the
 ``clk_ring`` skew (0.151 ns) and lane pins (0.062 ns), and the
 port-register spread (0.265 ns). The checks that pass at each level are
 listed in the Dinant-HCU integration notes, What was checked, and
-``signoff/pending`` is empty.
+``signoff/pending`` was empty at that release.
 
 Release 1.1 is signed off in its release run, release_1_1b, one ``make
 signoff`` in a fresh clone of commit 211d178 with the RTL and benches of
@@ -2301,11 +2301,12 @@ keeps release 1.1's die, now at 62.1% utilization, and stays under its
 goals (build b19, runs/lane_budgets.rst): 662,869 um2 of cells, 25,282 um2
 of clock tree, 26.263 mW, 1,114,049 um2 of die. The top's die is release
 1.1's, 15,076,639 um2. Build b17 (runs/release_1_2_base.rst) was the base
-at the earlier lane budgets. Build b20, made by ``make signoff`` from a
-clean checkout on another machine with build b19's stage inputs up to the
-route, routed the lane differently (setup +0.041 ns against +0.171 ns) and
-passes the same way, with 662,789 um2 of cells and 26.250 mW
-(runs/signoff_b7152a1.rst).
+at the earlier lane budgets. Build b21, made by ``make signoff`` from a
+clean checkout of 0a324c2 (runs/signoff_0a324c2.rst), has build b19's
+figures at both levels and passes sign-off at the release bars at both
+levels, with flat timing and every own check. Build b20, at the same stage
+inputs, routed the lane differently (setup +0.041 ns against +0.171 ns)
+and passed the same way (runs/signoff_b7152a1.rst).
 
 The change
 ~~~~~~~~~~
@@ -2351,8 +2352,8 @@ ECO stage
 (``eco/eco_stage.mk``, ``flow/eco_lane/``). The patched lane is
 synthesized first, as the reference netlist for equivalence. No tool
 computes the patch, so the mapping is written gate by gate in
-``flow/eco_lane/map.tcl`` onto two islands near the port stage, and the
-flops' D pins move to the new nets. No base cell is added, moved, resized
+``flow/eco_lane/map.tcl`` onto spare gates of the islands nearest the
+port stage, and the flops' D pins move to the new nets. No base cell is added, moved, resized
 or removed. The router moves neighbouring wires and clock wiring when nets
 are destroyed and routed again on a routed database, so the ECO's nets are
 routed alone: a session reads the mapped DEF, turns every other net into
@@ -2367,14 +2368,24 @@ The ECO changes the masks of Metal1 to Metal3 and of Via1 and Via2. The
 top's database is the base top's, unchanged on every layer; only its GDS
 is streamed again with the ECO lane's layout (``eco/eco_top.mk``).
 
-The stage is not yet complete. The mapping takes a spare gate only where
-no other net's Metal2 comes near any track over its pins. On the lane of
-build b18, whose layout is build b17's, the stage routes clean with every
-ECO figure within its bound, but its 13 gates lie in seven islands 100 to
-310 um from the port stage and the ECO lane misses setup by 1.73 ns, so no
-ECO lane has been signed off yet (runs/eco_stage.rst). The base route
-covers the nearest islands' pins with other nets' Metal2; a base route that
-keeps Metal2 over the islands' pins free is the fix left.
+The stage does not complete on the current base, so release 1.2's ECO is
+not signed off and ``make signoff`` fails on it. The mapping takes a spare
+gate only where no other net's Metal2 comes near any track over its pins.
+On the lane of build b21 (runs/signoff_0a324c2.rst) it takes 13 gates of
+six islands, and the route leaves one short on Metal3, between the
+extended net of ``rec_in_header[18]`` and a corrector net, at no spare
+gate, so the stage stops after its second attempt and no ECO lane is
+written. Both ECO levels then fail sign-off (``hcu_lane_eco`` 7 checks
+passed and 25 failed, ``dinant_hcu_eco`` 9 and 23), and so do the ECO's
+flat timing and own checks; each miss stands in ``signoff/pending``. On the
+lane of build b18, whose layout is build b17's, the stage routed clean with
+every ECO figure within its bound, but its 13 gates lay in seven islands
+100 to 310 um from the port stage and the ECO lane missed setup by 1.73 ns
+(runs/eco_stage.rst). The base route covers the nearest islands' pins with
+other nets' Metal2; a base route that keeps Metal2 over the islands' pins
+free is the fix left. The ECO top's frozen check also stops, on
+"frozen.start is the final layout itself", since its start is the base
+top's database, of which the ECO top's is a copy.
 
 Targets
 ~~~~~~~
@@ -2408,4 +2419,6 @@ Targets
      - passes on the patched RTL; the ECO netlist not yet built
    * - ECO levels
      - SIGNOFF PASS at the release bars, extra DRC decks, flat timing
-     - not yet run; the base passes at both levels (build b19)
+     - SIGNOFF FAIL at both ECO levels and FLAT TIMING FAIL: no ECO lane
+       is built on build b21; the base passes at both levels (build b21,
+       runs/signoff_0a324c2.rst)

@@ -24,18 +24,19 @@ Release 1.0 is commit 36aa8c0 (run release_1_0), signed off the same way
 with the extra decks passing at both levels, and stays buildable from that
 commit; see Release 1.0.
 
-Release 1.2 is in progress and has no release run yet. It adds spare-cell
+Release 1.2 is in progress and is not signed off. It adds spare-cell
 islands at both levels and then an interface change, a beat 0 that starts
 a new record, as a metal-only ECO on the routed lane (specification,
-Spare cells and Release 1.2). Its base, with the islands and with lane port
-budgets that close across the top's wiring (specification, Partition
-budgets), passes sign-off at the release bars at both levels, with flat
-timing, the boundary check and every own check: in build b19
-(`runs/lane_budgets.rst`), and in build b20, made by `make signoff` with no
-arguments from a clean checkout of b7152a1 (run signoff_b7152a1,
-`runs/signoff_b7152a1.rst`). The ECO's sources, its bench test and its
-sign-off configurations have landed and pass on the sources; the ECO stage
-routes but its lane does not yet meet timing. See Release 1.2.
+Spare cells and Release 1.2). `make signoff` builds and signs off the base
+and the ECO levels together, and it fails on the ECO. In run
+signoff_0a324c2, `make signoff` with no arguments from a clean checkout of
+0a324c2 (build b21, `runs/signoff_0a324c2.rst`), the base gives **SIGNOFF
+PASS hcu_lane** and **SIGNOFF PASS dinant_hcu** at the release bars, with
+flat timing, the boundary check and every own check of the base passing.
+The ECO stage stops in its route with one short left, so no ECO lane is
+built: **SIGNOFF FAIL hcu_lane_eco** and **SIGNOFF FAIL dinant_hcu_eco**,
+the ECO's flat timing and own checks fail, and make exits with status 2.
+Each miss stands in `signoff/pending`. See Release 1.2.
 
 ## Targets
 
@@ -74,9 +75,13 @@ another.
 | Channels between lanes | at most 50 um | 40.32 um | 40.32 um | `make lane-channels` |
 | Scan shift, four-state check | every chain, known outputs | 15 chains flat, 3 in the lane; pass | the same | `make scan-shift-flat scan-shift-lane four-state` |
 
-Figures come from the runs in `runs/runs.rst` and their records.
-`signoff/pending` is empty: sign-off passes at both levels, and every
-limit and every release 1.1 goal is met.
+Figures come from the runs in `runs/runs.rst` and their records. Release
+1.1 meets every limit and every release 1.1 goal, and so does release
+1.2's base (Release 1.2). Release 1.2's ECO levels, `hcu_lane_eco` and
+`dinant_hcu_eco`, are not signed off, and `make signoff` fails on them: in
+run signoff_0a324c2 the ECO stage stopped in its route, and they gave
+SIGNOFF FAIL with 7 and 9 checks passing, 25 and 23 failing. Each miss
+stands in `signoff/pending`.
 
 ## Tools and use
 
@@ -111,26 +116,27 @@ with read_slang, Verilator, Icarus, KLayout with its Python module, rumur
   budget-boundaries-fails` (in CI) shows the check failing on lane budgets
   that leave the top no wiring.
 - `make signoff` is the sign-off from a clean checkout: `make backend`,
-  the sign-off command on `hcu_lane` and `dinant_hcu` at the release bars
+  the ECO lane made from the base lane's routed database and the ECO top
+  on it (`make eco-lane eco-top`), the sign-off command on `hcu_lane`,
+  `dinant_hcu`, `hcu_lane_eco` and `dinant_hcu_eco` at the release bars
   (`--release`, each level with its own `--out`, comparing the main
   figures with the committed `runs/signoff.csv`), flat timing, the own
-  checks and the four-state check, the partition budgets from this run's
-  reports, and the hand-off again with those budgets, its manifest naming
-  the commit. It runs at 8 threads unless `THREADS` says otherwise: the
-  flow repeats exactly only at a fixed thread count on one machine, and
-  the record was made at 8. `SIGNOFF_RUN` names the run in the budgets' Run column
-  (default `signoff_` and the commit). It takes hours and runs outside CI.
-  The sign-off command refuses `--record` with `--release`, so `make
-  signoff-record` writes the record in runs of its own, to be committed
-  before the release run. At the release bars a level of over 10,000
-  cells is checked without the kit's extra DRC rules; `make drc-extra`
-  runs them on the same top GDS (3 h 31 min in run release_1_0), with the
-  GDS's checksum before and after.
-- `make signoff-eco` does the same for release 1.2's ECO lane and top
-  (`hcu_lane_eco`, `dinant_hcu_eco`), with flat timing and the own checks
-  of the ECO, and `make signoff-record-eco` writes their record. It fails
-  at present: the ECO lane does not meet timing, and `runs/signoff.csv`
-  has no ECO rows (Release 1.2).
+  checks and the four-state check of the base and of the ECO, the
+  partition budgets from this run's reports, the hand-off again with those
+  budgets, its manifest naming the commit, and the checksums of the four
+  GDS files. Each part runs where an earlier one failed, and the target
+  fails if any did. It fails at present on release 1.2's ECO levels (run
+  signoff_0a324c2, Release 1.2). It runs at 8 threads unless `THREADS`
+  says otherwise: the flow can repeat exactly only at a fixed thread
+  count, and not always then (Known weaknesses), and the record was made
+  at 8. `SIGNOFF_RUN` names the run in the budgets' Run column (default
+  `signoff_` and the commit). It takes hours and runs outside CI. The
+  sign-off command refuses `--record` with `--release`, so `make
+  signoff-record` writes the record of all four levels in runs of its own,
+  to be committed before the release run. At the release bars a level of
+  over 10,000 cells is checked without the kit's extra DRC rules; `make
+  drc-extra` and `make drc-extra-eco` run them on the same top GDS (3 h 31
+  min in run release_1_0), with the GDS's checksum before and after.
 - The project's own checks, for what the sign-off command does not measure:
   `make scan-shift-lane scan-shift-flat hold-share hold-share-lane
   lane-utilization lane-channels flat-timing`, and each `*-fails` target
@@ -204,14 +210,15 @@ report, a review or a failing test, named in its commit.
   lane pins with transitions of up to 1.30 and 1.40 ns (run lane_budgets,
   build b19), so the first stage behind those pins is slower in the top
   than in the lane's run; flat timing times the real transitions.
-- The flow repeats exactly at a fixed thread count on one machine (release
-  1.1's run rebuilt builds b16 and t16 byte for byte), but not across
-  machines: build b20, made by `make signoff` on a new machine from the
-  same stage inputs as build b19, routed the lane differently, and the
-  lane's setup slack is +0.041 ns against build b19's +0.171 ns (run
-  signoff_b7152a1). Both pass sign-off and the record check; other main
-  figures moved by under 0.1%. Whether the tool build or the host made
-  the difference is not known.
+- The flow does not always repeat at a fixed thread count. Release 1.1's
+  run rebuilt builds b16 and t16 byte for byte, and build b21 (run
+  signoff_0a324c2) has build b19's figures to every recorded digit at both
+  levels, but build b20 (run signoff_b7152a1), at the same stage inputs,
+  routed the lane differently and ended at +0.041 ns setup against
+  +0.171 ns. Builds b20 and b21 start the clock tree from the same
+  placement database; their clock-tree logs first differ in the detailed
+  placement after the tree, which mirrored 16,808 instances in build b20
+  and 16,809 in build b21. What makes that step differ is not known.
 - The post-route ECO runs `repair_timing` with the check
   `design_is_routed` answering no. On a routed database the installed
   `repair_timing` takes its parasitics from the detailed routing and
@@ -246,7 +253,7 @@ off:
 
 Each GDS's sha256 was taken before and after its extra decks and is the
 release run's (lane 165d1a78...e420, top 7cfeb821...b3b). `signoff/pending`
-is empty. The open items are those under Known weaknesses.
+was empty at 36aa8c0. The open items were those under Known weaknesses.
 
 The release run was started at cd107db in a fresh clone with an empty
 build folder. `make backend` built both levels to GDS in 1 h 46 min. Its
@@ -282,8 +289,8 @@ the flow is 211d178's. What is signed off:
 
 GDS checksums of the run (`build/signoff/gds.sha256`): lane 1b7842ec...d25,
 top 48623981...d6e, each the same before and after its extra decks.
-`signoff/pending` is empty. The open items are those below and under Known
-weaknesses.
+`signoff/pending` was empty at 211d178. The open items are those below and
+under Known weaknesses.
 
 Release 1.1's goals against release 1.0 (run release_1_1b; release 1.0 from
 run release_1_0):
@@ -363,65 +370,79 @@ Open and weak in release 1.1:
 
 ## Release 1.2
 
-Release 1.2 is in progress (specification, Release 1.2). The main RTL stays
-frozen at c29eda7 and the main benches stay locked. Its work, each with its
+Release 1.2 is in progress and is not signed off: `make signoff` fails on
+its ECO levels (run signoff_0a324c2; specification, Release 1.2). The
+main RTL stays frozen at c29eda7 and the main benches stay locked. Its work, each with its
 record:
 
 | Work | State | Record |
 |---|---|---|
 | Spare islands, both levels | placed after global placement; lane 55 islands (8,896 um2, 1.35%, every register within 108.9 um), top 37 (5,973 um2, 1.39%, within 212.0 um); floorplan check, `make spare-islands` and the area report's spare class judge them | `runs/spare_trial.rst`, `runs/release_1_2_base.rst` |
-| Base build and sign-off | build b20, by `make signoff` from a clean checkout of b7152a1: SIGNOFF PASS `hcu_lane` 28 and `dinant_hcu` 30 at the release bars (lock not applicable in the clone; it passes in the project's checkout); flat timing, the boundary check and every own check pass (run signoff_b7152a1). Build b19 before it, at the same stage inputs but for the ECO session's repair, passed the same way with 29 and 31 (run lane_budgets), and build b17 at the earlier budgets | `runs/signoff_b7152a1.rst`, `runs/lane_budgets.rst`, `runs/release_1_2_base.rst` |
+| Base build and sign-off | build b21, by `make signoff` from a clean checkout of 0a324c2: SIGNOFF PASS `hcu_lane` 29 and `dinant_hcu` 31 at the release bars, lock included; flat timing, the boundary check and every own check of the base pass (run signoff_0a324c2). Build b21 has build b19's figures (run lane_budgets). Build b20 before it, at the same stage inputs, gave SIGNOFF PASS at both levels too, with the lane at +0.041 ns setup; the exit status of that `make signoff` was not captured (run signoff_b7152a1) | `runs/signoff_0a324c2.rst`, `runs/lane_budgets.rst`, `runs/signoff_b7152a1.rst`, `runs/release_1_2_base.rst` |
 | The change, in `eco/` | restart on beat 0, dropped on the two cycles of a word-0 correction; the ready-flag form cost the interval (12.4 cycles) | `runs/eco_interval.rst` |
 | Cut-record test | 60 cases in a sustained stream, in the patched `test=framing` run; passes on the patched RTL (latency 37, interval 12.0); fails without the word-0 condition (sign-off's faults check) and on the frozen RTL | `runs/eco_interval.rst` |
 | ECO sources in CI | the patched lane's design, bench, mutants (30 of 30, 19 of 20) and fault; the patched top's design and bench | `.ci/run` |
-| ECO stage on the routed lane | not landed as a result. On build b18's lane (build b17's layout) `make eco-lane` routes clean with gates chosen by free pin access: no base cell changed, 33 nets rerouted and no clock net, Metal1 to Metal3 only, latencies and windows equal to the base's; but the gates spread over seven islands and the ECO misses setup by 1.73 ns. The fix left is a base route that keeps Metal2 over the islands' pins free; the stage has not run on build b19 | `runs/eco_stage.rst` |
-| ECO sign-off, flat timing, extra decks | not run | |
+| ECO stage on the routed lane | does not build an ECO lane on the current base. In run signoff_0a324c2 on build b21's lane, the mapping takes 13 gates of six islands, and the route leaves, after its second attempt, one short on Metal3 between the extended net of `rec_in_header[18]` and a corrector net, at no spare gate, so the stage stops. On build b20's lane (a probe) the mapping stopped: the open spares of the eight islands nearest the port stage fell short of the change. On build b18's lane (build b17's layout) it routed clean and the ECO missed setup by 1.73 ns | `runs/signoff_0a324c2.rst`, `runs/eco_stage.rst` |
+| ECO sign-off, flat timing, own checks | run by `make signoff`, and fail (run signoff_0a324c2): SIGNOFF FAIL `hcu_lane_eco`, 7 passed (lock, design, bench, coverage, mutants, size, faults) and 25 failed; SIGNOFF FAIL `dinant_hcu_eco`, 9 passed and 23 failed; FLAT TIMING FAIL; scan shift, hold share and utilization fail; channels and the four-state check pass. All but three misses are for want of the ECO lane; `runs/signoff.csv` has no row for either ECO level, and the ECO top's frozen check stops on "frozen.start is the final layout itself". A row each in `signoff/pending` (58) | `runs/signoff_0a324c2.rst`, `signoff/pending` |
+| ECO extra DRC decks | not run: no ECO GDS | |
 | Release run | not made | |
 
 <img src="doc/images/hcu_lane_routed_1_2.png" width="480" alt="hcu_lane of build b19 routed, the spare islands in black in rows across the core">
 
-Base figures of build b20 (run signoff_b7152a1, `make signoff` from a
-clean checkout), of build b19 (run lane_budgets, the lane budgets that close
-across the top's wiring) and of build b17 before it, against release 1.1
-(run release_1_1b); area by class of build b17 in
+Base figures of build b21 (run signoff_0a324c2, `make signoff` from a
+clean checkout), which are build b19's to every recorded digit (run
+lane_budgets, the lane budgets that close across the top's wiring), of
+build b20 (run signoff_b7152a1) and of build b17 before them, against
+release 1.1 (run release_1_1b); area by class of build b17 in
 `runs/area_classes_release_1_2_base.txt`:
 
-| Figure | Bound | Build b20 | Build b19 | Build b17 | Release 1.1 |
+| Figure | Bound | Builds b21 and b19 | Build b20 | Build b17 | Release 1.1 |
 |---|---|---|---|---|---|
-| Lane cell area after routing | 670,000 um2 | 662,789 um2 | 662,869 um2 | 661,944 um2 | 653,008 um2 |
-| Lane clock-tree cells | 30,000 um2 | 25,282 um2 (1,176 cells) | 25,282 um2 | 25,282 um2 (1,176 cells) | 25,204 um2 |
-| Lane power | 28.0 mW | 26.250 mW (clock 6.20) | 26.263 mW (clock 6.20) | 26.165 mW (clock 6.19) | 26.159 mW |
+| Lane cell area after routing | 670,000 um2 | 662,869 um2 | 662,789 um2 | 661,944 um2 | 653,008 um2 |
+| Lane clock-tree cells | 30,000 um2 | 25,282 um2 (1,176 cells) | 25,282 um2 (1,176 cells) | 25,282 um2 (1,176 cells) | 25,204 um2 |
+| Lane power | 28.0 mW | 26.263 mW (clock 6.20) | 26.250 mW (clock 6.20) | 26.165 mW (clock 6.19) | 26.159 mW |
 | Lane die, utilization | 1,140,000 um2, 62% within 2 points | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.1% | 1,114,049 um2, 62.0% | 1,114,049 um2, 61.2% |
 | Top die | 15,500,000 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 | 15,076,639 um2 |
-| Top cells, power | none | 440,779 um2, 120.76 mW | 439,713 um2, 120.79 mW | 440,413 um2, 120.39 mW | |
-| Lane setup, hold | 0 ns | +0.041275, +0.058491 ns | +0.170792, +0.056032 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
-| Top setup, hold | 0 ns | +0.419323, +0.068647 ns | +0.448488, +0.037295 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
-| Flat setup, hold | 0 ns | +0.0413, +0.0585 ns | +0.1712, +0.0373 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
-| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.122, 0.389, 0.2341, 0.015 ns | 4.108, 0.489, 0.2155, 0.013 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
-| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.743, 0.144, 0.0768, 0.017 ns | 2.824, 0.202, 0.1397, 0.056 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
-| Lane published latency `clk_core`, `clk_ring` | none | 1.687, 0.684 ns | 1.687, 0.685 ns | 1.685, 0.683 ns | 1.680, 0.686 ns |
-| Hold buffers, flat and lane | 10% | 0.68%, 0.63% | 0.66%, 0.63% | 0.65%, 0.61% | 0.68%, 0.65% |
-| Lane, top IR drop | 1.5% | 0.114%, 0.059% | 0.109%, 0.059% | 0.113%, 0.059% | 0.119%, 0.059% |
+| Top cells, power | none | 439,713 um2, 120.79 mW | 440,779 um2, 120.76 mW | 440,413 um2, 120.39 mW | |
+| Lane setup, hold | 0 ns | +0.170792, +0.056032 ns | +0.041275, +0.058491 ns | +0.071492, +0.045569 ns | +0.036198, +0.053296 ns |
+| Top setup, hold | 0 ns | +0.448488, +0.037295 ns | +0.419323, +0.068647 ns | +0.367809, +0.081592 ns | +0.468139, +0.042847 ns |
+| Flat setup, hold | 0 ns | +0.1712, +0.0373 ns | +0.0413, +0.0585 ns | +0.0715, +0.0456 ns | +0.0362, +0.0428 ns |
+| Flat `clk_core` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 4.108, 0.489, 0.2155, 0.013 ns | 4.122, 0.389, 0.2341, 0.015 ns | 4.115, 0.469, 0.2260, 0.014 ns | 4.143, 0.476, 0.2034, 0.019 ns |
+| Flat `clk_ring` insertion, skew, port-register spread, lane pins | 5.1, 0.6, 0.3, 0.08 ns | 2.824, 0.202, 0.1397, 0.056 ns | 2.743, 0.144, 0.0768, 0.017 ns | 2.660, 0.155, 0.0948, 0.046 ns | 2.816, 0.258, 0.1099, 0.034 ns |
+| Lane published latency `clk_core`, `clk_ring` | none | 1.687, 0.685 ns | 1.687, 0.684 ns | 1.685, 0.683 ns | 1.680, 0.686 ns |
+| Hold buffers, flat and lane | 10% | 0.66%, 0.63% | 0.68%, 0.63% | 0.65%, 0.61% | 0.68%, 0.65% |
+| Lane, top IR drop | 1.5% | 0.109%, 0.059% | 0.114%, 0.059% | 0.113%, 0.059% | 0.119%, 0.059% |
 | Spare share, lane and top | 1% to 1.5% | 1.34%, 1.39% | 1.34%, 1.39% | 1.35%, 1.39% | none |
-| Lane boundaries, smallest margin | 0 ns | records out +0.185 ns, ring hop +0.215 ns; loads within budget | records out +0.187 ns, ring hop +0.214 ns; loads within budget | not checked | not checked |
+| Lane boundaries, smallest margin | 0 ns | records out +0.187 ns, ring hop +0.214 ns; loads within budget | records out +0.185 ns, ring hop +0.215 ns; loads within budget | not checked | not checked |
 
 The lane's whole sign-off runs (`--record`) took the kit's extra DRC decks
 too and passed them (drc 3 of 3 items: 1,297 s in build b19, 878 s in
 build b17), and on build b20's lane GDS in a run of their own (862 rules,
-0 violations, 734 s, run signoff_b7152a1); the top's extra decks were not
-run on builds b17, b19 or b20. `signoff/pending` is empty.
+0 violations, 734 s, run signoff_b7152a1). They were not run on build
+b21's GDS at either level, and the top's extra decks were not run on
+builds b17, b19, b20 or b21. `signoff/pending` holds the ECO's misses of
+run signoff_0a324c2, a row each: the ECO stage (`eco:stage`), every check
+of `hcu_lane_eco` and `dinant_hcu_eco` that failed, and the ECO's own
+checks (`eco:*`).
 
 Open in release 1.2:
-- The ECO lane does not meet timing. Choosing spare gates by free pin
-  access routes clean on build b18's lane (build b17's layout), with every
-  ECO figure within its bound, but the gates spread over seven islands and
-  the ECO misses setup by 1.73 ns (`runs/eco_stage.rst`). The base route
-  covers the nearest islands' pins with other nets' Metal2; keeping Metal2
-  over the islands' pins free in the base route is the fix left, and it
-  needs the base built and signed off again. The ECO's sign-off, flat
-  timing, own checks, extra decks and the release run wait on it; `make
-  signoff-eco` fails until then. The stage has not run on build b19 or
-  b20.
+- Release 1.2's ECO is not signed off, and `make signoff` fails on it
+  (run signoff_0a324c2). On build b21's lane the ECO stage's route leaves
+  a short on Metal3 at (465.02, 525.74) um between `net5064`
+  (`rec_in_header[18]` after its input buffer, one of the nets extended
+  from a tap) and `u_corrector/mul_product[5]`; the stage blocks spares
+  only where faults lie at spare gates, so it stopped after two attempts.
+  The spare gates near the port stage lie under other nets' Metal2, so
+  the chain spreads over islands 100 to 310 um from it, and where it did
+  route (build b18's lane) it missed setup by 1.73 ns
+  (`runs/eco_stage.rst`). A base route that keeps Metal2 over the islands'
+  pins free is the fix left; it needs the base built and signed off again.
+- The ECO top's frozen check stops on "frozen.start is the final layout
+  itself": `[frozen]` in `signoff/dinant_hcu_eco.toml` starts from the base
+  top's database, and the ECO top's database is a copy of it. It will fail
+  with an ECO lane too until the configuration or the ECO top changes.
+- `runs/signoff.csv` has no rows for the ECO levels; `make signoff-record`
+  writes them once the ECO levels are built.
 - The spare flops are registers with their clocks tied low, so flat timing
   allows exactly their clock pins as unclocked register pins (126 in all)
   and notes them.
@@ -430,4 +451,5 @@ Open in release 1.2:
   it now keeps those within 200 um and checks every register within 220 um
   (212.0 um in build b17).
 - The release 1.1 weaknesses above hold for the base; the lane's setup
-  margin is +0.171 ns in build b19 and the top's register skew 0.441 ns.
+  margin is +0.171 ns in builds b19 and b21 and the top's register skew
+  0.441 ns.
